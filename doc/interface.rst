@@ -1,0 +1,190 @@
+Banjul-ITIC interface
+=====================
+
+This page says what you see at every port and register of Banjul-ITIC, fully
+enough to verify the block from it. The signal processing behind the ports is
+in :doc:`spec`.
+
+Ports
+-----
+
+=====================  ====  =========  ===================================================
+port                   dir   clock      meaning
+=====================  ====  =========  ===================================================
+clk_rd                 in    -          read clock, 1.0 GHz
+rst_rd_n               in    -          read-domain reset, active low, asynchronous
+HCLK                   in    -          fabric clock, 250 MHz
+HRESETn                in    -          fabric reset, active low, released on an HCLK edge
+smp_in_data[31:0]      in    clk_rd     four equalized samples, lane 0 in [7:0] is earliest
+smp_in_valid           in    clk_rd     the group is present
+smp_in_sync            in    clk_rd     the group is the first of a sector frame
+smp_out_data[31:0]     out   clk_rd     four canceled samples, lane order as the input
+smp_out_valid          out   clk_rd     the group is present
+err_in_data[31:0]      in    clk_rd     four detector errors, y - y_ideal, 8 bits each
+err_in_valid           in    clk_rd     the errors are present
+dec_in_data[3:0]       in    clk_rd     four hard decisions, bit 0 earliest
+dec_in_valid           in    clk_rd     the decisions are present
+HSEL .. HREADY         in    clk_fab    AHB-Lite slave inputs (HADDR[11:0], HTRANS[1:0],
+                                        HWRITE, HSIZE[2:0], HWDATA[31:0])
+HRDATA, HREADYOUT,     out   clk_fab    AHB-Lite slave outputs
+HRESP
+test_mode              in    -          1 in scan test: reset synchronizers bypassed
+scan_en                in    -          1 shifts the scan chains
+scan_in[7:0]           in    -          scan chain inputs
+scan_out[7:0]          out   -          scan chain outputs (0 in the RTL)
+=====================  ====  =========  ===================================================
+
+Streams have no backpressure. A stream input is read only in a cycle in which
+its valid is 1, and the data of other cycles is free.
+
+Register map
+------------
+
+All registers are 32 bits wide, at word addresses, on ``HADDR[11:0]``. Fields
+not listed read 0 and ignore writes. "cfg" marks a configuration field, which
+the read domain copies at the start of a run (see `Run handshake`_).
+
+=======  ============  ======  ===========================================================
+offset   name          access  fields
+=======  ============  ======  ===========================================================
+0x000    ID            RO      [31:0] 0x49544943
+0x004    CTRL          RW      [0] RUN, [1] ROLE_RESTART, [2] TAP_CLEAR; reset 0
+0x008    STATUS        RO/W1C  [0] ACTIVE (synchronized), [1] RD_RESET (sticky, write 1
+                               to clear), [2] SNAP_BUSY, [3] SNAP_VALID, [4] SNAP_INVALID
+0x00C    EVENTS        RO      [15:0] frames started, [31:16] frames ended (both wrap)
+0x010    FRAME_LEN     RW cfg  [13:0] groups per frame, 1 to 10,240; reset 10,240
+0x014    LAGS          RW cfg  [4:0] ERR_LAG, 0 to 24; [15:8] DEC_LAG; reset 0
+0x018    GAINS         RW cfg  [3:0] MU, [11:8] KP, [19:16] KI, [27:24] KC; reset in
+                               the spec's loop figures
+0x01C    ROLE_LEN      RW cfg  [2:0] entries in use, 1 to 4; reset 3
+0x020    ROLE0         RW cfg  [1:0] UP_SET, [5:4] LO_SET, [9:8] CAP_SET, [12] UP_EN,
+                               [13] LO_EN, [14] CAP_EN
+0x024    ROLE1         RW cfg  as ROLE0
+0x028    ROLE2         RW cfg  as ROLE0
+0x02C    ROLE3         RW cfg  as ROLE0
+0x030    LOCK_THR      RW cfg  [9:0] lock threshold on |kp|; reset 16
+0x040    SNAP          WO      write 1 to [0] to request a snapshot
+0x100    UP_TAP0..15   RO      snapshot: upper side tap j at 0x100 + 4j, sign-extended
+0x140    UP_OFFSET     RO      snapshot: upper offset, sign-extended
+0x144    UP_FREQ       RO      snapshot: upper frequency, sign-extended
+0x148    UP_STATE      RO      snapshot: [15:0] net slips this frame (signed), [16] LOCK,
+                               [17] UP_STALE, [18] SYNC_MISSED
+0x180    LO_TAP0..15   RO      as 0x100, lower side
+0x1C0    LO_OFFSET     RO      as 0x140
+0x1C4    LO_FREQ       RO      as 0x144
+0x1C8    LO_STATE      RO      as 0x148 with [17] LO_STALE
+=======  ============  ======  ===========================================================
+
+Reset role table: ROLE0 = upper 2, lower 1, capture 0; ROLE1 = upper 0,
+lower 2, capture 1; ROLE2 = upper 1, lower 0, capture 2; every enable set.
+This reads track N-1, then N+1, then N with both neighbours.
+
+Transfers
+---------
+
+Only 32-bit transfers are supported. Every transfer is answered as follows.
+
+=============================================  ==========================================
+transfer                                       response
+=============================================  ==========================================
+read, any address                              OKAY, no wait state; unmapped reads give 0
+write that is accepted                         one wait state, then OKAY
+write that is refused                          one wait state, then the two-cycle ERROR;
+                                               no register changes
+=============================================  ==========================================
+
+A write is refused when any of these holds:
+
+* the address is unmapped or read-only (ID, EVENTS, snapshot words), or HSIZE
+  is not 2;
+* it writes a cfg register while RUN is 1 or the synchronized ACTIVE is 1;
+* it writes CTRL with RUN = 1 while the synchronized ACTIVE is 1;
+* a value is out of range: FRAME_LEN 0 or over 10,240, ERR_LAG over 24,
+  ROLE_LEN 0 or over 4, a set number of 3;
+* a ROLEn entry names one set for two of its enabled roles;
+* it writes SNAP while a snapshot is open (SNAP_BUSY = 1).
+
+The wait state is there so that the check is registered: no path runs from
+HWDATA to HRESP.
+
+Run handshake
+-------------
+
+Configuration is quasi-static. The fabric writes it only while RUN is 0 and the
+synchronized ACTIVE is 0, and the read domain copies it only when the
+synchronized RUN is 1 and no frame is active, so the copy never sees a changing
+value. ROLE_RESTART and TAP_CLEAR act at the copy: the role index goes to 0, and
+the taps of both sides are cleared. The role index and the sets' complete flags
+persist across RUN cycles, so a RUN cycle between frames, for example to change
+MU, does not restart the rotation.
+
+Writing RUN = 0 during a frame is accepted; the frame runs to its end on its
+copy, and no further frame starts. ACTIVE stays 1 until the frame's last
+decision has been captured and its last error has adapted, so a RUN cycle made
+as early as the handshake allows cannot load a configuration while the previous
+frame is still being captured.
+
+Snapshot
+--------
+
+Writing SNAP sets SNAP_BUSY. The read domain then loads all snapshot words at
+one edge and acknowledges; the fabric sets SNAP_VALID and clears SNAP_BUSY.
+Snapshot words read 0 while SNAP_BUSY is 1 or SNAP_VALID is 0. A request while
+one is open is refused with ERROR and leaves the open one alone. If the read
+domain is reset while a request is open, the request ends with SNAP_INVALID = 1
+and SNAP_VALID = 0.
+
+Events
+------
+
+EVENTS counts frame starts and frame ends in the fabric domain. Each is carried
+by a toggle in the read domain. A read-domain reset clears the toggles; the
+fabric discards any edge that arrives while it is handling that reset, so a
+reset neither makes nor loses a count. A frame that a read-domain reset cuts
+short has its start counted and no end.
+
+Resets
+------
+
+===================================  =================================================================
+event                                outcome
+===================================  =================================================================
+read-domain reset alone              The frame in progress ends: taps, loops, role index and complete
+                                     flags clear, the configuration copy is dropped and ACTIVE falls.
+                                     Stream inputs are ignored and smp_out_valid is 0 from the
+                                     assertion until two clk_rd edges after release. The fabric sees
+                                     RD_RESET = 1, ends an open snapshot request as invalid, and
+                                     keeps its registers. With RUN still 1, the read domain copies
+                                     the configuration again once it is out of reset.
+fabric reset alone                   Registers return to their reset values and RUN is 0; the read
+                                     domain ends its current frame on the copy it holds, then
+                                     stops. The synchronized ACTIVE resets to 1, so writes that
+                                     need ACTIVE = 0 are refused until the real value has crossed
+                                     (about three HCLK cycles).
+AHB while HRESETn is low             HREADYOUT is 1 and no transfer is taken.
+transfer in the first cycle after    The address phase is taken. HREADYOUT stays 0 until the fabric
+HRESETn rises                        logic is out of reset, then the transfer completes normally.
+HRESETn falls in a data phase        The transfer is abandoned: HREADYOUT is 1 while HRESETn is low
+                                     and nothing is written.
+sample in the first cycle after      Ignored; the first frame starts with a sync after the
+rst_rd_n rises                       configuration copy and prefetch.
+===================================  =================================================================
+
+Where requests meet
+-------------------
+
+==========================================  ==================================================
+case                                        outcome
+==========================================  ==================================================
+cfg write against RUN or ACTIVE             refused with ERROR (see Transfers)
+RUN = 0 and RUN = 1 in one frame's tail      RUN = 1 is refused while ACTIVE is 1
+refused ROLEn write                          ERROR after one wait state, entry unchanged
+snapshot request while one is open           ERROR, the open request continues
+read reset during a snapshot handshake       request ends with SNAP_INVALID
+sector sync during a frame's tail            ignored, SYNC_MISSED set
+set read right after its capture             allowed: the next frame starts only after the
+                                             capture completed
+a set captured and read in one frame         impossible: refused at the ROLEn write
+slip in a valid gap                          pointer and taps both take it in that cycle
+decisions after the frame's last group       not captured
+==========================================  ==================================================

@@ -1,0 +1,334 @@
+Banjul-ITIC specification
+=========================
+
+Banjul-ITIC cancels inter-track interference in the read channel. It sits
+between the equalizer and the detector, takes four 8-bit samples per read-clock
+cycle, estimates the interference of the upper and the lower neighbour track
+from hard decisions that were captured when those tracks were read, and passes
+the samples with both estimates subtracted to the detector. This page is the
+specification that the reference model (``model/``), the RTL (``rtl/``) and the
+testbench (``tb/``) are written from. What is seen at the ports and registers
+is detailed in :doc:`interface`.
+
+Terms
+-----
+
+========================  ==========================================================
+term                      meaning
+========================  ==========================================================
+group                     the four samples that arrive in one read-clock cycle with
+                          ``smp_in_valid`` high; lane 0 (bits [7:0]) is the earliest
+frame                     one sector: ``FRAME_LEN`` groups, started by a group that
+                          carries ``smp_in_sync``
+side                      one neighbour track, upper (``u_up``) or lower (``u_lo``)
+set                       three SRAM banks that hold one captured frame
+edge *t*                  the rising edge of ``clk_rd`` that ends cycle *t*; a value
+                          "at edge *t*" is loaded into its register by that edge
+NTAPS                     number of FIR taps per side (parameter, even, 8 to 16)
+========================  ==========================================================
+
+Clocks and resets
+-----------------
+
+=========  ==========  ==========  =====================================================
+clock      port        period      use
+=========  ==========  ==========  =====================================================
+clk_rd     clk_rd      1.0 ns      samples, errors, decisions, all signal processing
+clk_fab    HCLK        4.0 ns      AHB-Lite slave and the register file
+=========  ==========  ==========  =====================================================
+
+The two clocks are asynchronous. ``rst_rd_n`` resets the read domain and
+``HRESETn`` the fabric domain, both active low. Each domain has its own reset
+synchronizer (``itic_rst_sync``): assertion is asynchronous, release comes after
+two edges of that domain's clock, and ``test_mode`` bypasses it. Every other
+flip-flop uses the synchronized reset synchronously, because no ASAP7 scan
+flip-flop has an asynchronous reset. The synchronized reset is also ORed into
+every clock-gate enable, so that flip-flops behind a closed gate are reset too.
+
+Number formats
+--------------
+
+================  ========  =====================================================
+quantity          width     format
+================  ========  =====================================================
+sample, error     8         two's complement, LSB = 1 sample unit
+decision bit b    1         +1 for b = 1, -1 for b = 0; 0 outside the frame
+tap               10        two's complement, 3 fractional bits below the sample
+                            LSB (value / 8 sample units); the top 10 bits of its
+                            accumulator
+tap accumulator   20        two's complement, saturating at -2^19 and 2^19-1
+estimate          16        sum of NTAPS terms, each +tap, -tap or 0, exact
+gradient g        11        sum of four terms e x (+1, -1 or 0), exact
+offset            12        two's complement, 10 fractional bits (unit 1/1024 bit)
+frequency         24        two's complement, 20 fractional bits, saturating
+phase             6         two's complement, unit 1/1024 bit
+================  ========  =====================================================
+
+Saturation of a value to *n* bits clamps it to [-2^(n-1), 2^(n-1)-1]; it is
+written ``sat_n``. ``>>>`` is an arithmetic right shift, which truncates toward
+minus infinity.
+
+Data flow
+---------
+
+For sample *i* (0 to 3) of group *n* of the frame, each side forms the estimate
+
+  est[i] = sum over j = 0 .. NTAPS-1 of tap[j] x A[i + j]
+
+where A[0 .. NTAPS+2] is the side's window of aligned neighbour bits for that
+group, each +1, -1 or 0. The window starts at bit position ``w`` of the
+neighbour frame, so A[p] is decision bit ``w + p`` mapped to +1 or -1, or 0
+when ``w + p`` lies outside [0, 4 x L_cap - 1]. L_cap is the length in groups
+with which the read set was captured. When a side is disabled for the frame
+every A[p] is 0, so est is 0.
+
+The canceled sample is
+
+  diff[i] = 8 x s[i] - est_up[i] - est_lo[i]        (exact, 18 bits)
+
+  y[i] = sat_8((diff[i] + 4) >>> 3)                  (round half up)
+
+and ``smp_out_data[8i+7:8i] = y[i]``.
+
+Window pointer and slips
+------------------------
+
+Each side keeps a window base ``w`` (signed, in bits) and a one-cycle slip
+pulse ``slip_q`` of -1, 0 or +1. For the first group of a frame ``w`` is
+-NTAPS/2, so the centre tap j = NTAPS/2 meets the neighbour bit that lies under
+the sample. The base used by the group whose window is extracted at edge *k* is
+
+  base_k = w_(k-1) + slip_q_(k-1)
+
+and the stored base moves at every edge, whether a group entered or not:
+
+  w_k = w_(k-1) + 4 x v_(k-1) + slip_q_(k-1)
+
+where v is 1 when an in-frame group was in the input register during cycle k-1.
+A slip that falls into a valid gap therefore moves the pointer by the slip
+alone, and the accumulators take the same slip in the same cycle.
+
+A slip of +1 advances the window by one extra bit and moves every accumulator
+down one place, acc[j] <- acc[j+1] (acc[NTAPS-1] <- 0). A slip of -1 moves them
+up, acc[j] <- acc[j-1] (acc[0] <- 0). The estimate is unchanged by the pair.
+Both happen at the same edge, so the first group extracted with the new base is
+the first to meet the shifted taps.
+
+Each side counts its slips modulo 8 in ``S``: S_k = S_(k-1) + slip_q_(k-1).
+Every group carries the count of the taps that it meets,
+``sc = S_(k-1) + slip_q_(k-1)`` at its extraction edge *k*, and the history
+keeps it for the gradient.
+
+Pipeline
+--------
+
+Cycles count from the cycle in which a group is at the input ports (cycle 0).
+
+=====  =========================================================================
+edge   sample path
+=====  =========================================================================
+1      input register (samples, valid, sync)
+2      window register: both sides' windows, masks and enables; sample delay
+3      FIR stage 1: each term selected (+tap, -tap, 0) from the taps as they
+       were during cycle 2, and partly summed
+4      FIR stage 2: est[0..3] per side complete
+5      transport to the output stage; history entry written (below)
+6      subtraction: diff[i]
+7      round and saturate into the output register; ``smp_out_valid`` high
+=====  =========================================================================
+
+Sample in to canceled sample out is 7 cycles (limit 8). Registers on the sample
+path load only when their valid bit is set; the valid bit itself moves every
+cycle, so latency does not depend on gaps.
+
+Slopes. For each side, slope[i] = est[i] - est[i-1], where est[-1] is est[3] of
+the previous valid group of the same frame on that side (0 for the first group
+of a frame).
+
+History. Each side has a ring of 32 entries, one written at every edge whether
+or not a group is present. The entry written at edge 5 of a group holds its
+window A (as a bit and a mask per place), its four slopes, its slip count sc and
+a tag that is set only for a valid in-frame group on an enabled side.
+
+Error path. The detector returns the error of a canceled group ``ERR_LAG``
+cycles after that group is at ``smp_out`` (0 to 24). An error at the ports in
+cycle x pairs with the history entry of the group that was at ``smp_out`` in
+cycle x - ERR_LAG. The pair adapts only when ``err_in_valid`` is 1 in cycle x
+and the entry's tag is set; such a pair is called adapting.
+
+=====  ===================================================================  =========================================
+edge   LMS (per side)                                                       tracker (per side)
+=====  ===================================================================  =========================================
+x+1    error input register                                                 (same register)
+x+2    broadcast register: e[0..3] and the paired history entry             (same register)
+x+3    g[j] = sum over i of e[i] x A[i+j], j = 0 .. NTAPS-1                 prod[i] = e[i] x slope[i]
+x+4    ga[j], the aligned and scaled gradient (below)                       pd = sum of prod[i]
+x+5    accumulators take ga                                                 kp = sat_10(pd >>> KP), ki = pd >>> KI
+x+6    (accumulators take the slip of this edge's loop at edge x+7)         offset loop, slip_q, step_q
+=====  ===================================================================  =========================================
+
+A new error changes the accumulators at edge x+5, and FIR stage 1 uses them at
+edge x+6: error in to taps in use is 5 cycles (limit 6). From the accumulator
+edge to the output register is 5 cycles more, so the first changed output
+appears in cycle x+10. The testbench measures
+``err_latency_cycles = (first changed output cycle) - x - 5``.
+
+Aligned gradient. ga is registered at edge t from values of cycle t-1:
+
+  d = (S_(t-1) + slip_q_(t-1) - sc) mod 8, taken as signed in [-4, 3]
+
+  ga[j] = sat_20((g[j + d] << GSHIFT) >>> MU) when 0 <= j + d < NTAPS and the pair adapts, else 0
+
+When |d| > 2 the whole gradient is dropped (ga = 0). GSHIFT is the fixed entry
+point of the gradient into the accumulator, 4, so that the taps follow a drift
+of 0.004 bit per group (see the tracking loop). MU is a register field.
+
+Accumulator loop. At every edge t+1, for j = 0 .. NTAPS-1:
+
+  n[j] = sat_20(acc[j] + ga[j] + st[j])
+
+  acc'[j] = n[j + slip_q]   (0 outside 0 .. NTAPS-1)
+
+where st[j] is the fractional shift of the taps set by ``step_q`` (below):
+
+  st[j] = step_q x ((tap[j-1] - tap[j+1]) << 3),  tap[-1] = tap[NTAPS] = 0
+
+and tap[j] = acc[j] >>> 10. All of acc, ga, st, slip_q and step_q are the
+values during cycle t. The select comes after the adders, so a gradient moves
+with its tap.
+
+Tracking loop
+-------------
+
+The tracker keeps the neighbour's interference response centred in the tap
+span while the neighbour drifts by up to 0.1 % against the current track.
+Position is measured in the tap index j: a later neighbour bit has a higher j.
+
+A slip and its tap shift leave the estimate unchanged, so the phase detector
+never sees a slip, and a second-order loop that only integrated the detector
+output would be open. The loop is closed as follows.
+
+* The phase detector pd (above) is positive when the true response lies at a
+  higher j than the taps.
+* The loop output ``r`` is a rate in 1/1024 bit per group. It is applied to the
+  taps as a fractional shift: a phase register accumulates r and, each time it
+  passes 1/64 bit, ``step_q`` moves the taps by 1/64 bit through the derivative
+  term st[j]. With r equal to the drift, LMS no longer lags and pd falls to 0.
+* The offset counts the shift that the taps have taken, and also a slow
+  centring term from the taps' own shape, ``ct``, which counts movement that
+  LMS made on its own. A slip at +-0.5 bit recentres the response.
+
+The centring term is computed from the accumulators every cycle:
+
+  E = sum over j < NTAPS/2 of |tap[j]|,  L = sum over j >= NTAPS/2 of |tap[j]|
+
+  ct = sat_9((L - E) >>> KC)
+
+registered so that ct used at edge t comes from the accumulators after edge t-2.
+
+At the loop edge (x+6 of an adapting pair), with all right-hand values from
+cycle x+5:
+
+  r = sat_9((freq >>> 10) + kp)
+
+  freq' = sat_24(freq + ki)
+
+  p = phase + r; step = +1 if p >= 16, -1 if p <= -16, else 0
+
+  phase' = sat_6(p - 16 x step)
+
+  o = offset + r + ct; slip = +1 if o >= 512, -1 if o < -512, else 0
+
+  offset' = o - 1024 x slip
+
+  slip_q' = slip,  step_q' = step
+
+At an edge that is not the loop edge of an adapting pair, freq, phase and
+offset hold, and slip_q' = step_q' = 0. The offset loop (offset, its adder,
+compare and slip_q) and each accumulator with its slip select close in one
+cycle; neither has a multicycle path.
+
+At the extraction edge of a frame's first group, offset, freq, phase and the
+frame slip count are cleared on both sides, and est[-1] is 0. Taps persist
+across frames. They are cleared by a read-domain reset and by ``TAP_CLEAR``
+(see :doc:`interface`).
+
+Lock. A side is locked when its last 256 adapting pairs all had |kp| <=
+``LOCK_THR``; the count restarts at 0 on a pair above it and at frame start.
+
+Gains. The register fields MU, KP, KI and KC set the loop. The values that the
+model shows to work are given in `Loop figures`_.
+
+Loop figures
+------------
+
+To be filled in from ``make model-loop``.
+
+Neighbour buffer and frames
+---------------------------
+
+The nine SRAMs form three sets of three banks. Set s holds one frame of up to
+40,960 decisions in 640 words of 64 bits: bank 0 holds words 0 to 255, bank 1
+words 256 to 511, bank 2 words 512 to 639. Decision bit *b* of a frame lies in
+word b / 64, bit b mod 64.
+
+Roles. A role table of ``ROLE_LEN`` entries (1 to 4) gives, for each frame,
+the set read by the upper side, the set read by the lower side and the set that
+captures, each with an enable. The entry in use is the role index. A frame's
+upper (lower) side is enabled when its role enable is set and its set holds a
+completed capture; an enabled role on a set without one disables the side for
+that frame and sets ``UP_STALE`` (``LO_STALE``).
+
+Frame start. A group with ``smp_in_sync`` starts a frame when the read domain
+is armed: the configuration has been copied, no frame is active, and the first
+two words of each enabled read set have been fetched (about 4 cycles after the
+previous frame ends). Otherwise the sync is ignored and ``SYNC_MISSED`` is set.
+Syncs inside an active frame are ignored in the same way.
+
+Capture. Decision groups reach ``dec_in`` ``DEC_LAG`` cycles (0 to 255) after
+the matching canceled group is at ``smp_out``. Capture takes the first valid
+decision group in or after cycle t0 + DEC_LAG, t0 being the cycle in which the
+frame's first canceled group is at ``smp_out``, as decision group 0, and then
+each valid decision group in order until FRAME_LEN have been taken.
+``dec_in_data[i]`` of decision group k is decision bit 4k + i. Sixteen groups
+fill one word, and the last word of a frame is written with its unused bits 0.
+When the last word is written, the set is marked complete with L_cap =
+FRAME_LEN. The set's complete flag is cleared when a capture into it starts.
+
+Frame end. A frame is active (``ACTIVE`` = 1) from the edge that accepts its
+sync until all of the following have held: its last group has left
+``smp_out``, 64 further cycles have passed (the last error, at ERR_LAG 24, has
+then adapted), and its capture is complete or was disabled. The role index then
+steps to the next entry, modulo ROLE_LEN. Reads never reach a word past the last
+captured one.
+
+Configuration copy. The read domain copies the configuration at the first edge
+at which the synchronized RUN is 1, no frame is active and no copy is held. The
+copy is dropped when the synchronized RUN is 0 and no frame is active. A frame
+therefore always runs to its end on the copy it started with.
+
+Clock gating
+------------
+
+``itic_icg`` gates the history entries (each entry opens only in the cycle in
+which it is written), each side (open from one cycle before its frame starts
+until 64 cycles after its last group when enabled, closed for a disabled side)
+and the snapshot bank (open in the cycle in which it loads). Gating never
+changes a result.
+
+Test
+----
+
+Full scan: every flip-flop but those of the reset synchronizers is an ASAP7
+SDFH scan flip-flop, stitched after placement into seven chains on
+``clk_rd`` and one on ``HCLK``. ``scan_en`` drives the clock gates' test
+enable. ``test_mode`` bypasses the reset synchronizers. In the RTL,
+``scan_out`` is tied to 0 and ``scan_in`` is unread.
+
+Read-domain reset timing
+------------------------
+
+If ``rst_rd_n`` is low in cycles c to c+n-1, ``smp_out_valid`` is 0 in cycles
+c to c+n+1, stream inputs of those cycles are ignored, and every read-domain
+register holds its reset value after edge c+n+2. Inputs of cycle c+n+2 are the
+first to be taken.
