@@ -34,3 +34,9 @@ line                         action of the testbench
 (no frame active); the testbench holds every stream valid at 0 while it runs
 them, and the ``W`` line after a RUN write gives the read domain time to copy
 the configuration and prefetch (at least 16 cycles).
+
+A fabric command with the prefix ``B`` (for example ``B C 004 00000001``)
+is started in the background: the testbench goes on with the following ``S``
+lines while the command runs on HCLK, and checks its response when it ends.
+``A`` polls STATUS until ACTIVE reads 0; as ``B A`` it polls in the
+background. A background command waits for the one before it to end.
