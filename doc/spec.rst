@@ -22,8 +22,9 @@ frame                     one sector: ``FRAME_LEN`` groups, started by a group t
                           carries ``smp_in_sync``
 side                      one neighbour track, upper (``u_up``) or lower (``u_lo``)
 set                       three SRAM banks that hold one captured frame
-edge *t*                  the rising edge of ``clk_rd`` that ends cycle *t*; a value
-                          "at edge *t*" is loaded into its register by that edge
+edge *t*                  the rising edge of ``clk_rd`` that ends cycle *t*-1 and begins
+                          cycle *t*; a value "at edge *t*" is loaded into its register
+                          by that edge and is seen during cycle *t*
 NTAPS                     number of FIR taps per side (parameter, even, 8 to 16)
 ========================  ==========================================================
 
