@@ -62,7 +62,7 @@ offset   name          access  fields
 0x024    ROLE1         RW cfg  as ROLE0
 0x028    ROLE2         RW cfg  as ROLE0
 0x02C    ROLE3         RW cfg  as ROLE0
-0x030    LOCK_THR      RW cfg  [9:0] lock threshold on |kp|; reset 16
+0x030    LOCK_THR      RW cfg  [9:0] lock threshold on abs(kp); reset 16
 0x040    SNAP          WO      write 1 to [0] to request a snapshot
 0x100    UP_TAP0..15   RO      snapshot: upper side tap j at 0x100 + 4j, sign-extended
 0x140    UP_OFFSET     RO      snapshot: upper offset, sign-extended

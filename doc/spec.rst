@@ -180,7 +180,7 @@ Aligned gradient. ga is registered at edge t from values of cycle t-1:
 
   ga[j] = sat_20((g[j + d] << GSHIFT) >>> MU) when 0 <= j + d < NTAPS and the pair adapts, else 0
 
-When |d| > 2 the whole gradient is dropped (ga = 0). GSHIFT is the fixed entry
+When ``|d| > 2`` the whole gradient is dropped (ga = 0). GSHIFT is the fixed entry
 point of the gradient into the accumulator, 4, so that the taps follow a drift
 of 0.004 bit per group (see the tracking loop). MU is a register field.
 
@@ -192,11 +192,11 @@ Accumulator loop. At every edge t+1, for j = 0 .. NTAPS-1:
 
 where st[j] is the fractional shift of the taps set by ``step_q`` (below):
 
-  st[j] = step_q x ((tap[j-1] - tap[j+1]) << 3),  tap[-1] = tap[NTAPS] = 0
+  st[j] = step_q x (((tap[j-1] - tap[j+1]) << 3) - (tap[j-2] - tap[j+2]))
 
-and tap[j] = acc[j] >>> 10. All of acc, ga, st, slip_q and step_q are the
-values during cycle t. The select comes after the adders, so a gradient moves
-with its tap.
+with tap[j] = acc[j] >>> 10, and tap[j] = 0 for j < 0 and j >= NTAPS. All of
+acc, ga, st, slip_q and step_q are the values during cycle t. The select comes
+after the adders, so a gradient moves with its tap.
 
 Tracking loop
 -------------
@@ -213,19 +213,30 @@ output would be open. The loop is closed as follows.
   higher j than the taps.
 * The loop output ``r`` is a rate in 1/1024 bit per group. It is applied to the
   taps as a fractional shift: a phase register accumulates r and, each time it
-  passes 1/64 bit, ``step_q`` moves the taps by 1/64 bit through the derivative
-  term st[j]. With r equal to the drift, LMS no longer lags and pd falls to 0.
-* The offset counts the shift that the taps have taken, and also a slow
-  centring term from the taps' own shape, ``ct``, which counts movement that
-  LMS made on its own. A slip at +-0.5 bit recentres the response.
+  passes 12/1024 bit, ``step_q`` moves the taps by 12/1024 bit through the
+  derivative term st[j]. st is the fourth-order central difference of the taps
+  scaled to that step. With r equal to the drift, LMS no longer lags and pd
+  falls to 0.
+* The offset counts the shift that the taps have taken, and a centring term
+  ``ct`` pulls it toward the position that the taps' own shape shows, so that
+  movement made by LMS on its own is counted too. A slip at +-0.5 bit
+  recentres the response.
 
-The centring term is computed from the accumulators every cycle:
+The centring term compares the balance of the tap magnitudes with the offset:
 
-  E = sum over j < NTAPS/2 of |tap[j]|,  L = sum over j >= NTAPS/2 of |tap[j]|
+  E = sum over j < NTAPS/2 of abs(tap[j]),  L = sum over j >= NTAPS/2 of abs(tap[j])
 
-  ct = sat_9((L - E) >>> KC)
+  D = L - E,  S = L + E,  u = offset + 1024 x slip_q
 
-registered so that ct used at edge t comes from the accumulators after edge t-2.
+  ct = sat_9(((D << 10) + (D << 7) - S x u) >>> (KC + 8))
+
+D/S is close to the response's offset from the span centre in bits for a pulse
+about two bits wide, and the factor 9/8 on D corrects the remaining
+shortfall. D, S and u are registered at edge c+1 from the values of cycle c,
+and ct at edge c+2 from those registers, so ct used at edge t comes from cycle
+t-3. u undoes a slip that the offset has taken but the taps have not yet
+taken, so that ct never sees half a slip. The term is zero when the offset
+agrees with the taps, whatever the position.
 
 At the loop edge (x+6 of an adapting pair), with all right-hand values from
 cycle x+5:
@@ -234,9 +245,9 @@ cycle x+5:
 
   freq' = sat_24(freq + ki)
 
-  p = phase + r; step = +1 if p >= 16, -1 if p <= -16, else 0
+  p = phase + r; step = +1 if p >= 12, -1 if p <= -12, else 0
 
-  phase' = sat_6(p - 16 x step)
+  phase' = sat_6(p - 12 x step)
 
   o = offset + r + ct; slip = +1 if o >= 512, -1 if o < -512, else 0
 
@@ -254,7 +265,7 @@ frame slip count are cleared on both sides, and est[-1] is 0. Taps persist
 across frames. They are cleared by a read-domain reset and by ``TAP_CLEAR``
 (see :doc:`interface`).
 
-Lock. A side is locked when its last 256 adapting pairs all had |kp| <=
+Lock. A side is locked when its last 256 adapting pairs all had abs(kp) <=
 ``LOCK_THR``; the count restarts at 0 on a pair above it and at frame start.
 
 Gains. The register fields MU, KP, KI and KC set the loop. The values that the
@@ -263,7 +274,61 @@ model shows to work are given in `Loop figures`_.
 Loop figures
 ------------
 
-To be filled in from ``make model-loop``.
+The reset gains come from the reference model. ``make model-loop`` runs the
+study below with NTAPS = 12 and ERR_LAG = 12, prints the table, and fails when
+a figure misses its bound.
+
+=========  =====  ===========================================================
+field      reset  effect
+=========  =====  ===========================================================
+MU         0      LMS time constant of 128 groups
+KP         8      proportional gain, about 0.02 per group on the phase error
+KI         6      frequency gain, which settles the loop in a few hundred groups
+KC         4      centring time constant of about 15 groups
+LOCK_THR   16     about five times the spread of kp in steady tracking
+=========  =====  ===========================================================
+
+The GAINS register therefore resets to 0x04060800.
+
+The test signal is made of random current-track bits through the target
+1 + 2D + D^2 at 20 sample units per level (+-80). Each neighbour adds its
+crosstalk, a Gaussian pulse of 0.85 bit standard deviation (about two bits wide
+at half height) with a peak of 16 sample units, centred half a bit after its
+neighbour bit and evaluated at the drifting bit positions. Gaussian noise is
+added where stated, and the samples are rounded and saturated to 8 bits. The
+detector returns the true bits as decisions and sat_8(y - y_ideal) as errors,
+y_ideal being the noiseless target response. Every frame is 40,960 bits long,
+both sides read their own neighbour, and neighbour bits past the captured frame
+are random. The taps persist from frame to frame, and the first frame starts
+from cleared taps.
+
+==================================  ======  ======  ======  =======  ======  =======
+frame                               net up  net lo  ITI in  ITI out  centre  bound
+==================================  ======  ======  ======  =======  ======  =======
+up +0.1 %, lo -0.1 %, no noise      +41     -41     765.9   6.84     0.44    41 +- 2
+up -0.1 %, lo +0.1 %, no noise      -41     +41     752.8   6.64     0.45    41 +- 2
+0 %, noise 2                        0       0       760.1   1.99     0.07    0
+drift reversing mid-frame, noise 2  0       0       774.4   7.51     0.46    0.5 bit
+==================================  ======  ======  ======  =======  ======  =======
+
+ITI in and ITI out are the interference powers in sample units squared before
+and after the block, over each frame after its first 1,024 groups, with the
+noise taken out. Cancellation is 20.5 dB under drift and 25.8 dB at 0 %. The
+reversing frame drifts at +0.1 % on the upper side and -0.1 % on the lower
+side for its first half and the other way for its second.
+
+Centre is the largest offset from the span centre, (NTAPS-1)/2, of the point
+that splits the tap magnitudes in halves, averaged over 64 groups, after the
+first 1,024 groups of the frame. Taken at every group, that point reaches 0.52
+to 0.55 bit, and the magnitude-weighted centroid reaches 0.59 bit, in the
+groups just before a slip. A slip moves the response by one whole bit, so the
+centre sweeps one bit between slips and cannot stay strictly inside +-0.5 bit.
+
+No slip falls at 0 %. Under drift a side takes 41 to 45 slips in a frame for
+its net 41, and 42 to 46 in the reversing frame; the extra slips come in pairs
+that undo each other. The errors of the last dozen groups of a frame carry
+crosstalk from neighbour bits past the captured frame, which no side can
+cancel, so LOCK read after a frame at full drift can be 0 on one side.
 
 Neighbour buffer and frames
 ---------------------------
