@@ -99,21 +99,42 @@ module itic_lms #(
   logic signed [19:0] acc [NTAPS];
   logic signed [19:0] sum [NTAPS];
 
+  // Read a tap, zero outside the span
+  function automatic logic signed [9:0] tap_at(int k);
+    return (k >= 0 && k < NTAPS) ? acc[k][19:10] : 10'sd0;
+  endfunction
+
+  // Each stencil row is passed, inverted or cleared by one AND-OR gate. Keep the
+  // six rows in one sum, so that they reduce in a carry-save tree ahead of a
+  // single adder. An inverted row is one unit of that row short of its negation,
+  // so either step is 9 short in all. The 9 goes into the free low bits of the
+  // two shifted rows (5 and 4), and no carry-in is needed.
   always_comb begin
-    logic signed [20:0] left;
-    logic signed [20:0] right;
+    logic signed [17:0] near_left;
+    logic signed [17:0] near_right;
+    logic signed [20:0] far_left;
+    logic signed [20:0] far_right;
     logic               up;
     logic               down;
+    logic               shift;
+    logic signed [20:0] row_left;
+    logic signed [20:0] row_right;
+    logic signed [20:0] row_far_left;
+    logic signed [20:0] row_far_right;
     logic signed [20:0] total;
     for (int j = 0; j < NTAPS; j++) begin
-      left = j > 0 ? 21'(signed'({acc[(j+NTAPS-1)%NTAPS][19:10], 3'b000})) : 21'sd0;
-      right = j < NTAPS - 1 ? 21'(signed'({acc[(j+1)%NTAPS][19:10], 3'b000})) : 21'sd0;
-      up = step_copy[2*(j/2)];
-      down = step_copy[2*(j/2)+1];
-      // Negate one side as its inverse plus one, the one entering as a carry
-      left = (left ^ {21{down}}) & {21{up || down}};
-      right = (right ^ {21{up}}) & {21{up || down}};
-      total = 21'(acc[j]) + 21'(ga[j]) + left + right + {20'd0, up || down};
+      up = step_copy[2*(j*COPIES/NTAPS)];
+      down = step_copy[2*(j*COPIES/NTAPS)+1];
+      shift = up || down;
+      near_left = 18'(tap_at(j - 1));
+      near_right = 18'(tap_at(j + 1));
+      far_left = 21'(tap_at(j - 2));
+      far_right = 21'(tap_at(j + 2));
+      row_left = {near_left & {18{up}} | ~near_left & {18{down}}, shift, 1'b0, shift};
+      row_right = {near_right & {18{down}} | ~near_right & {18{up}}, shift, 2'b00};
+      row_far_left = far_left & {21{down}} | ~far_left & {21{up}};
+      row_far_right = far_right & {21{up}} | ~far_right & {21{down}};
+      total = 21'(acc[j]) + 21'(ga[j]) + row_left + row_right + row_far_left + row_far_right;
       if (total[20] != total[19]) begin
         sum[j] = total[20] ? ACC_MIN : ACC_MAX;
       end else begin
@@ -127,9 +148,9 @@ module itic_lms #(
       if (rst || tap_clear) begin
         acc[j] <= '0;
       end else begin
-        if (slip_copy[2*(j/2)]) begin
+        if (slip_copy[2*(j*COPIES/NTAPS)]) begin
           acc[j] <= j + 1 < NTAPS ? sum[(j+1)%NTAPS] : 20'sd0;
-        end else if (slip_copy[2*(j/2)+1]) begin
+        end else if (slip_copy[2*(j*COPIES/NTAPS)+1]) begin
           acc[j] <= j >= 1 ? sum[(j+NTAPS-1)%NTAPS] : 20'sd0;
         end else begin
           acc[j] <= sum[j];

@@ -135,43 +135,74 @@ module itic_tracker #(
     end
   end
 
-  // Measure the centring term from the tap magnitudes
-  logic signed [13:0] balance;
-  logic signed [13:0] balance_shift;
-  logic signed [8:0]  centre;
+  // Balance the tap magnitudes against the offset
+  logic signed [9:0]  offset_q;
+  logic signed [13:0] late_less_early;
+  logic signed [14:0] late_plus_early;
+  logic signed [11:0] offset_now;
+  logic signed [13:0] difference;
+  logic signed [14:0] total;
+  logic signed [11:0] unslipped;
 
   // Sum a magnitude as (tap ^ sign) + sign and its negation as ~(tap ^ sign) + !sign
   always_comb begin
     logic [9:0] tap;
     logic       sign;
     logic [8:0] folded;
-    balance = '0;
+    late_less_early = '0;
+    late_plus_early = '0;
     for (int j = 0; j < NTAPS; j++) begin
       tap = taps[10*j +: 10];
       sign = tap[9];
       folded = tap[8:0] ^ {9{sign}};
+      late_plus_early = late_plus_early + {6'd0, folded} + {14'd0, sign};
       if (j < NTAPS / 2) begin
-        balance = balance + ~{5'd0, folded} + {13'd0, !sign};
+        late_less_early = late_less_early + ~{5'd0, folded} + {13'd0, !sign};
       end else begin
-        balance = balance + {5'd0, folded} + {13'd0, sign};
+        late_less_early = late_less_early + {5'd0, folded} + {13'd0, sign};
       end
     end
   end
 
-  assign balance_shift = balance >>> kc;
+  // Add back a slip that the offset has taken and the taps have not yet
+  assign offset_now = 12'(offset_q) + {slip_q, 10'd0};
 
   always_ff @(posedge clk) begin
-    if (balance_shift > 14'sd255) begin
+    if (rst) begin
+      difference <= '0;
+      total <= '0;
+      unslipped <= '0;
+    end else begin
+      difference <= late_less_early;
+      total <= late_plus_early;
+      unslipped <= offset_now;
+    end
+  end
+
+  // Form the centring term from the registered balance
+  // The sum stays within 26 bits for every NTAPS up to 16.
+  logic signed [25:0] pull;
+  logic signed [25:0] centre_full;
+  logic signed [25:0] centre_shift;
+  logic signed [8:0]  centre;
+
+  assign pull = total * unslipped;
+  assign centre_full = (26'(difference) <<< 10) + (26'(difference) <<< 7) - pull;
+  assign centre_shift = centre_full >>> (5'(kc) + 5'd8);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      centre <= '0;
+    end else if (centre_shift > 26'sd255) begin
       centre <= 9'sd255;
-    end else if (balance_shift < -14'sd256) begin
+    end else if (centre_shift < -26'sd256) begin
       centre <= 9'sh100;
     end else begin
-      centre <= balance_shift[8:0];
+      centre <= centre_shift[8:0];
     end
   end
 
   // Close the offset loop; bits 10 and 9 of the sum give the slip directly
-  logic signed [9:0]  offset_q;
   logic signed [10:0] position;
   logic signed [1:0]  slip;
 
@@ -195,12 +226,12 @@ module itic_tracker #(
   assign phase_sum = 10'(phase) + 10'(rate);
 
   always_comb begin
-    if (phase_sum >= 10'sd16) begin
+    if (phase_sum >= 10'sd12) begin
       step = 2'sb01;
-      phase_left = phase_sum - 10'sd16;
-    end else if (phase_sum <= -10'sd16) begin
+      phase_left = phase_sum - 10'sd12;
+    end else if (phase_sum <= -10'sd12) begin
       step = 2'sb11;
-      phase_left = phase_sum + 10'sd16;
+      phase_left = phase_sum + 10'sd12;
     end else begin
       step = 2'sb00;
       phase_left = phase_sum;
