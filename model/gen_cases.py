@@ -416,7 +416,7 @@ def main():
     parser = argparse.ArgumentParser(description="write the case files from the reference model")
     parser.add_argument("cases", nargs="*", default=list(CASES))
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
-    parser.add_argument("--ntaps", type=int, default=12)
+    parser.add_argument("--ntaps", type=int, default=14)
     parser.add_argument("--seed", type=int, default=None)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)

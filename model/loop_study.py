@@ -129,7 +129,7 @@ def db(value):
 
 def main():
     parser = argparse.ArgumentParser(description="tracking-loop figures")
-    parser.add_argument("--ntaps", type=int, default=12)
+    parser.add_argument("--ntaps", type=int, default=14)
     parser.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
 

@@ -1,7 +1,7 @@
 // Banjul-ITIC top level
 
 module itic #(
-  parameter int NTAPS = 12
+  parameter int NTAPS = 14
 ) (
   input  logic        clk_rd,
   input  logic        rst_rd_n,

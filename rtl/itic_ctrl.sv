@@ -1,7 +1,7 @@
 // Frame and role control
 
 module itic_ctrl #(
-  parameter int NTAPS = 12
+  parameter int NTAPS = 14
 ) (
   input  logic                  clk,
   input  logic                  rst,

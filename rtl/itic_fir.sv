@@ -1,7 +1,7 @@
 // Crosstalk FIR
 
 module itic_fir #(
-  parameter int NTAPS = 12
+  parameter int NTAPS = 14
 ) (
   input  logic                  clk,
   input  logic                  rst,

@@ -1,7 +1,7 @@
 // Group history ring
 
 module itic_history #(
-  parameter int NTAPS = 12,
+  parameter int NTAPS = 14,
   parameter int SLOPE_W = 15
 ) (
   input  logic                  clk,

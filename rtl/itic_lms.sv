@@ -1,7 +1,7 @@
 // Tap accumulators
 
 module itic_lms #(
-  parameter int NTAPS = 12,
+  parameter int NTAPS = 14,
   parameter int COPIES = NTAPS / 2
 ) (
   input  logic                  clk,

@@ -1,7 +1,7 @@
 // Register file
 
 module itic_regs #(
-  parameter int NTAPS = 12
+  parameter int NTAPS = 14
 ) (
   input  logic                  clk,
   input  logic                  rst,

@@ -1,7 +1,7 @@
 // Neighbour side
 
 module itic_side #(
-  parameter int NTAPS = 12
+  parameter int NTAPS = 14
 ) (
   input  logic                  clk,
   input  logic                  rst,

@@ -1,7 +1,7 @@
 // Alignment tracker
 
 module itic_tracker #(
-  parameter int NTAPS = 12,
+  parameter int NTAPS = 14,
   parameter int SLOPE_W = 15,
   parameter int COPIES = NTAPS / 2
 ) (

@@ -1,7 +1,7 @@
 // Neighbour bit window
 
 module itic_window #(
-  parameter int NTAPS = 12
+  parameter int NTAPS = 14
 ) (
   input  logic              clk,
   input  logic              rst,
