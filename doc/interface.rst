@@ -82,7 +82,9 @@ This reads track N-1, then N+1, then N with both neighbours.
 Transfers
 ---------
 
-Only 32-bit transfers are supported. Every transfer is answered as follows.
+Only 32-bit transfers are supported. HSIZE is checked on writes only, and an
+address that is not word-aligned counts as unmapped. Snapshot words for taps
+j >= NTAPS read 0. ROLE3 resets to 0. Every transfer is answered as follows.
 
 =============================================  ==========================================
 transfer                                       response
@@ -130,18 +132,25 @@ Snapshot
 Writing SNAP sets SNAP_BUSY. The read domain then loads all snapshot words at
 one edge and acknowledges; the fabric sets SNAP_VALID and clears SNAP_BUSY.
 Snapshot words read 0 while SNAP_BUSY is 1 or SNAP_VALID is 0. A request while
-one is open is refused with ERROR and leaves the open one alone. If the read
-domain is reset while a request is open, the request ends with SNAP_INVALID = 1
-and SNAP_VALID = 0.
+one is open is refused with ERROR and leaves the open one alone. A write of
+SNAP with bit 0 clear is accepted and does nothing. If the read domain is reset
+while a request is open, the request ends with SNAP_INVALID = 1 and
+SNAP_VALID = 0. A completed snapshot stays readable through a read-domain
+reset, because the bank has no reset. The read domain holds its reset flag for
+32 clk_rd cycles after release and until the fabric acknowledges it, and a
+SNAP written while the fabric is still handling a read reset is sent when that
+handling ends. A read reset that overlaps a fabric reset does not set
+RD_RESET, so RD_RESET reads 0 after power-up.
 
 Events
 ------
 
 EVENTS counts frame starts and frame ends in the fabric domain. Each is carried
-by a toggle in the read domain. A read-domain reset clears the toggles; the
-fabric discards any edge that arrives while it is handling that reset, so a
-reset neither makes nor loses a count. A frame that a read-domain reset cuts
-short has its start counted and no end.
+by a toggle in the read domain, which only a power-up reset of both domains
+clears. A reset of one domain alone therefore neither makes nor loses a count:
+the fabric's edge detectors load the synchronized levels when the fabric leaves
+reset, and a read-domain reset leaves the toggles as they are. A frame that a
+read-domain reset cuts short has its start counted and no end.
 
 Resets
 ------

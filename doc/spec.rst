@@ -345,11 +345,15 @@ upper (lower) side is enabled when its role enable is set and its set holds a
 completed capture; an enabled role on a set without one disables the side for
 that frame and sets ``UP_STALE`` (``LO_STALE``).
 
-Frame start. A group with ``smp_in_sync`` starts a frame when the read domain
-is armed: the configuration has been copied, no frame is active, and the first
-two words of each enabled read set have been fetched (about 4 cycles after the
-previous frame ends). Otherwise the sync is ignored and ``SYNC_MISSED`` is set.
-Syncs inside an active frame are ignored in the same way.
+Frame start. The read domain arms in the cycle after the configuration copy,
+or in the cycle in which the previous frame ends: it takes the role entry,
+decides which sides are enabled and fetches the first two words of each
+enabled read set. A valid group with ``smp_in_sync`` starts a frame when it is
+in the input register in cycle F+4 or later, F being the first cycle with
+ACTIVE = 0 after the previous frame or the first cycle after the copy. A sync
+that comes earlier, or while a frame is active, is ignored and sets
+``SYNC_MISSED``. SYNC_MISSED clears, and UP_STALE and LO_STALE are decided, at
+each frame start. The capture set's complete flag clears at frame start.
 
 Capture. Decision groups reach ``dec_in`` ``DEC_LAG`` cycles (0 to 255) after
 the matching canceled group is at ``smp_out``. Capture takes the first valid
@@ -362,16 +366,23 @@ When the last word is written, the set is marked complete with L_cap =
 FRAME_LEN. The set's complete flag is cleared when a capture into it starts.
 
 Frame end. A frame is active (``ACTIVE`` = 1) from the edge that accepts its
-sync until all of the following have held: its last group has left
-``smp_out``, 64 further cycles have passed (the last error, at ERR_LAG 24, has
-then adapted), and its capture is complete or was disabled. The role index then
-steps to the next entry, modulo ROLE_LEN. Reads never reach a word past the last
-captured one.
+sync. If its last group is in the input register in cycle k, ACTIVE falls at
+edge k+71 (64 cycles after that group is at ``smp_out``, so that its last
+error has adapted at ERR_LAG 24), or at the edge after the frame's last
+decision is taken, whichever is later. A disabled capture does not hold it.
+The role index steps to the next entry, modulo ROLE_LEN, at the same edge.
+Reads never reach a word past the last captured one. A frame whose decisions
+stop before FRAME_LEN groups have been taken stays active until a read-domain
+reset. Groups outside a frame pass through with both estimates 0.
 
 Configuration copy. The read domain copies the configuration at the first edge
 at which the synchronized RUN is 1, no frame is active and no copy is held. The
 copy is dropped when the synchronized RUN is 0 and no frame is active. A frame
-therefore always runs to its end on the copy it started with.
+therefore always runs to its end on the copy it started with. At the copy,
+ROLE_RESTART sets the role index to 0, as does an index that is not below the
+new ROLE_LEN, and TAP_CLEAR clears the taps of both sides. The RUN
+synchronizer has no reset, so after a read-domain reset with RUN still 1 the
+copy is taken in the first cycle out of reset.
 
 Clock gating
 ------------
@@ -379,8 +390,10 @@ Clock gating
 ``itic_icg`` gates the history entries (each entry opens only in the cycle in
 which it is written), each side (open from one cycle before its frame starts
 until 64 cycles after its last group when enabled, closed for a disabled side)
-and the snapshot bank (open in the cycle in which it loads). Gating never
-changes a result.
+and the snapshot bank (open only in the cycle in which it loads). Gating never
+changes a result. The snapshot bank is the one exception to the reset rule:
+it has no reset and its gate does not open on reset, so a completed snapshot
+stays readable through a read-domain reset.
 
 Test
 ----
@@ -396,5 +409,9 @@ Read-domain reset timing
 
 If ``rst_rd_n`` is low in cycles c to c+n-1, ``smp_out_valid`` is 0 in cycles
 c to c+n+1, stream inputs of those cycles are ignored, and every read-domain
-register holds its reset value after edge c+n+2. Inputs of cycle c+n+2 are the
-first to be taken.
+control register holds its reset value after edge c+n+2. Inputs of cycle c+n+2
+are the first to be taken. Data registers that only a valid qualifies (the
+configuration copy, L_cap, the data path, the SRAM address and write data) have
+no reset, the frame event and snapshot toggles are cleared only at power-up,
+when both domains are in reset, and ``smp_out_data`` keeps its last value
+while ``smp_out_valid`` is 0.
