@@ -20,7 +20,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=gaps", "+test=edges", "+test=impulse",
+                 "+test=runcycle", "+test=roles", "+test=histmax", "+test=rdreset",
+                 "+test=reconfig", "+test=ahb", "+test=fabreset", "+test=rdreset_sweep"]
   },
   "spec": "doc/spec.rst",
   "model": "model/itic_model.py",
