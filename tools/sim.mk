@@ -1,0 +1,7 @@
+# Four-state simulator
+
+SIM4 := poppy sim
+SIM4_FLAGS := --timescale 1ns/1ps --threads 1 --build-threads 4
+
+.PHONY: bench-poppy
+bench-poppy: bench-4state
