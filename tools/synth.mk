@@ -63,3 +63,27 @@ equiv: $(SYNTH_DIR)/itic.synth.v
 	@echo "equiv: eqcheck, log in $(EQUIV_DIR)/eqcheck.log"
 	@cd $$(realpath $(EQUIV_DIR)) && /usr/bin/time -f "equiv: %e s wall" eqcheck --config job.yaml \
 		> eqcheck.out 2>&1; status=$$?; tail -5 eqcheck.out; exit $$status
+
+# Placed netlist against the RTL, with the scan outputs taken off both
+# sides, since the RTL ties them low and the chains drive them
+EQUIV_PLACED_DIR := build/pnr/equiv
+PLACED_ODB := build/pnr/results/asap7/itic/base/3_place.odb
+
+.PHONY: equiv-placed
+equiv-placed: $(PLACED_ODB)
+	@rm -rf $(EQUIV_PLACED_DIR) && mkdir -p $(EQUIV_PLACED_DIR)/in
+	@echo "equiv-placed: placed netlist"
+	@ODB=$(PLACED_ODB) NETLIST=$(EQUIV_PLACED_DIR)/placed.v \
+		laypnr -threads $(SYNTH_THREADS) -exit flow/write_netlist.tcl > $(EQUIV_PLACED_DIR)/netlist.log 2>&1 \
+		|| { tail -20 $(EQUIV_PLACED_DIR)/netlist.log; exit 1; }
+	@python3 scripts/strip_ports.py $(EQUIV_PLACED_DIR)/placed.v $(EQUIV_PLACED_DIR)/in/itic.synth.v --port scan_out
+	@echo "equiv-placed: reference from the RTL"
+	@gatesyn ref --top itic $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out -o $(EQUIV_PLACED_DIR)/in/ref.v \
+		--findings $(EQUIV_PLACED_DIR)/ref.findings $(RTL_FILES) 2> $(EQUIV_PLACED_DIR)/ref.log \
+		|| { tail -20 $(EQUIV_PLACED_DIR)/ref.log; exit 1; }
+	@cp -r $(SYNTH_DIR)/stages $(EQUIV_PLACED_DIR)/in/stages
+	@sed "s|@LIBERTY@|$(shell echo $(SYNTH_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")|" \
+		tools/eqcheck/itic.yaml > $(EQUIV_PLACED_DIR)/job.yaml
+	@echo "equiv-placed: eqcheck, log in $(EQUIV_PLACED_DIR)/eqcheck.log"
+	@cd $$(realpath $(EQUIV_PLACED_DIR)) && /usr/bin/time -f "equiv-placed: %e s wall" eqcheck --config job.yaml \
+		> eqcheck.out 2>&1; status=$$?; tail -5 eqcheck.out; exit $$status
