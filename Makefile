@@ -1,18 +1,38 @@
 # Banjul-ITIC build
 
-.PHONY: all help
+SIGNOFF_CONFIG := signoff/itic.toml
+SIGNOFF_OUT := build/signoff
+CI_CHECKS := lock,design,bench
+
+.PHONY: all help ci ci-bench ci-early signoff
 all: help
 
 help:
+	@echo "make ci           what CI runs: bench sign-off, flow to global placement, checks"
+	@echo "make signoff      every level from a clean checkout to GDS, then the sign-off run"
 	@echo "make model-loop   tracking-loop figures from the reference model"
 	@echo "make cases        regenerate tests/cases from the reference model"
-	@echo "make bench        testbench runs on the RTL"
-	@echo "make synth        synthesis"
-	@echo "make place        floorplan, power grid and global placement"
-	@echo "make ci           what CI runs"
+	@echo "make bench        testbench runs on the RTL (Verilator)"
+	@echo "make xcheck       four-state run: no unknown control output after reset"
+	@echo "make synth        synthesis; make equiv proves the netlist against the RTL"
+	@echo "make place        floorplan, power grid, scan and global placement"
+	@echo "make check-layout floorplan and scan targets on the placed design"
+	@echo "make layout       clock trees, routing, fill and GDS"
+	@echo "make handoff      GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC"
 
 include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+
+# Continuous integration
+ci: ci-bench
+	$(MAKE) synth place check-layout check-layout-bad slvt-share equiv-placed
+	$(MAKE) ci-early
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early build/pnr/placed.def --out $(SIGNOFF_OUT)/early

@@ -1,0 +1,4 @@
+# Netlist of a stage database
+
+read_db $::env(ODB)
+write_verilog $::env(NETLIST)
