@@ -78,10 +78,13 @@ impulse_early  the impulse case with the accumulators taking the gradient one cy
 impulse_late   the same, one cycle late; must fail against the RTL                      849
 runcycle       three frames of 2,048 groups, a RUN cycle and MU = 1 between frames 2    6,225
                and 3; frame 3 still uses role entry 2 (both sides)
-roles          ROLE_LEN 4 (capture only, upper side, both sides, both off), four        2,156
-               frames of 512 groups back to back, taps read by snapshot at the end
-histmax        ERR_LAG 25 refused, then ERR_LAG 24 and DEC_LAG 30, three frames of      3,183
-               1,024 groups
+roles          ROLE_LEN 4 (capture only, upper side, both sides, lower side), four      2,695
+               frames of 512 groups back to back and a snapshot, then a fifth frame
+               on entry 0 and another snapshot, whose state words show that entry's
+               stale flags
+histmax        ERR_LAG 25 refused, then ERR_LAG 24 and DEC_LAG 30, three frames of      3,243
+               1,024 groups, each preceded by 20 groups without sync, so that a
+               capture that starts too early takes their decisions
 rdreset        read-domain reset of 3 cycles at group 300 of frame 3 (both sides        2,695
                on); the sector, its errors and decisions go on; after the copy,
                frame 4 finds both sets incomplete (UP_STALE, LO_STALE) and frame 5
@@ -91,3 +94,31 @@ reconfig       DEC_LAG 100; RUN = 0 in the background early in frame 3, a FRAME_
                snapshot, then FRAME_LEN 600 with ROLE_RESTART and RUN at once; frame
                4 reads both sides
 =============  =======================================================================  =======
+
+Directed runs
+-------------
+
+The ``ahb``, ``fabreset`` and ``rdreset_sweep`` runs drive random groups and
+check every output against its input where no side is enabled. The testbench
+releases ``HRESETn`` 0.1 ns after an HCLK rising edge, as a flip-flop on HCLK
+would. Among others, the ``fabreset`` run makes the timing checks below.
+
+==================  ==============================================================
+check               stimulus and expected response
+==================  ==============================================================
+release             A write whose address phase is in the first cycle after
+                    HRESETn rises has two wait states, because the synchronizer
+                    holds the fabric logic for two edges. One cycle later, it has
+                    the usual one.
+snapshot            A snapshot completes, HRESETn is low across one HCLK edge,
+                    and SNAP is written in the first transfer after it, while the
+                    acknowledge of the previous request is still crossing. The
+                    three STATUS reads that follow must show SNAP_BUSY = 1 and
+                    SNAP_VALID = 0, because the request has to reach the read
+                    domain and its own acknowledge has to come back first.
+bypass, fabric      With ``test_mode`` = 1, a write in the first cycle after
+                    HRESETn rises has one wait state.
+bypass, read        With ``test_mode`` = 1, read resets of 1 to 3 cycles drop
+                    only the groups of the reset cycles, and the group of the
+                    first cycle after ``rst_rd_n`` rises is passed through.
+==================  ==============================================================

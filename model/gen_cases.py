@@ -19,6 +19,7 @@ NOISE = 2.0
 RUN = 1
 ROLE_RESTART = 2
 TAP_CLEAR = 4
+HISTMAX_PREAMBLE = 20
 
 
 class CaseBuilder:
@@ -64,10 +65,17 @@ class CaseBuilder:
         for _ in range(extra):
             self.session.step(None)
 
-    def frame(self, gaps=None, groups=None, on_group=None, cut=False):
+    def frame(self, gaps=None, groups=None, on_group=None, cut=False, preamble=0):
         """One frame from its sync group, the next group in every cycle that gaps allows."""
         block = self.block
         role, sides = self.frame_plan()
+
+        # send groups outside the frame just ahead of its sync
+        if preamble:
+            lead = TrackSignal(self.rng, preamble, (), self.noise)
+            for n in range(preamble):
+                lanes, ideal, nibble = lead.group(n)
+                self.session.step((lanes, False, ideal, nibble))
         groups = groups or block.copy.frame_len
         signal = TrackSignal(self.rng, groups, sides, self.noise)
         cycle = 0
@@ -301,7 +309,7 @@ def case_runcycle(args):
 def case_roles(args):
     builder = CaseBuilder("roles", args.seed, args.ntaps)
     roles = [make_role(0, 0, 0, 0, 0, 1), make_role(0, 0, 1, 1, 0, 1),
-             make_role(0, 1, 2, 1, 1, 1), make_role(1, 2, 0, 0, 0, 1)]
+             make_role(0, 1, 2, 1, 1, 1), make_role(1, 2, 0, 0, 1, 1)]
     start(builder, 512, roles=roles)
     for index in range(4):
         builder.session.comment(f"frame {index + 1}")
@@ -309,6 +317,12 @@ def case_roles(args):
         report_frame(builder, f"frame {index + 1}")
         if index < 3:
             builder.wait_armed()
+    end_with_snapshot(builder)
+
+    # run entry 0 again and read its stale flags
+    builder.session.comment("frame 5")
+    builder.frame()
+    report_frame(builder, "frame 5")
     end_with_snapshot(builder)
     return [builder]
 
@@ -320,9 +334,12 @@ def case_histmax(args):
     if session.write(ADDR_LAGS, 25 | 30 << 8):
         raise RuntimeError("histmax: ERR_LAG 25 was accepted")
     start(builder, 1024, err_lag=24, dec_lag=30)
+
+    # Decisions of the preamble arrive just before the capture may start, so
+    # a capture that starts early takes them as the frame's first bits.
     for index in range(3):
         session.comment(f"frame {index + 1}")
-        builder.frame()
+        builder.frame(preamble=HISTMAX_PREAMBLE)
         report_frame(builder, f"frame {index + 1}")
         if index < 2:
             builder.wait_armed()

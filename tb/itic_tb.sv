@@ -431,6 +431,7 @@ module itic_tb;
   bit   random_errors = 1'b0;
   bit   free_x = 1'b0;
   bit   x_armed = 1'b0;
+  bit   reset_bypass = 1'b0;
   int   directed_since = 0;
   logic [2:0] recent_reset = '0;
 
@@ -515,7 +516,9 @@ module itic_tb;
       hist_pass[slot] = c.pass;
       hist_adapt[slot] = c.adapt;
       hist_smp[slot] = c.smp;
-      hist_ign[slot] = |recent_reset;
+      // With test_mode high the read domain takes inputs again in the first
+      // cycle after rst_rd_n rises, so only the reset cycles are ignored.
+      hist_ign[slot] = reset_bypass ? c.rst : |recent_reset;
 
       // follow frames for the figures
       if (case_mode && from_queue && c.v && !c.ignored) begin
@@ -1243,18 +1246,25 @@ module itic_tb;
       if (HREADYOUT !== 1'b1)
         mismatch($sformatf("HREADYOUT %b while HRESETn is low", HREADYOUT));
     end
+
+    // Release a little after the edge, as a flip-flop on HCLK would, so that
+    // the synchronizer sees the edge with HRESETn still low in every simulator.
     @(posedge HCLK);
-    HRESETn <= 1'b1;
+    #0.1;
+    HRESETn = 1'b1;
   endtask
 
-  // The access is made in the first cycle after HRESETn rises; it may wait
-  // while the fabric logic leaves reset, but it must complete with OKAY.
-  task automatic write_after_release(input logic [11:0] addr, input logic [31:0] data, input string what);
+  // The synchronizer releases the fabric logic two HCLK edges after the edge
+  // that releases HRESETn, so a write whose address phase is in the first
+  // cycle after it waits one cycle longer than usual.
+  task automatic write_after_release(input logic [11:0] addr, input logic [31:0] data, input string what,
+                                     input int waits);
     ahb_write(addr, data);
-    if (xf[0].waits >= 1 && !xf[0].error && !xf[0].broken)
+    if (xf[0].waits == waits && !xf[0].error && !xf[0].broken)
       compares++;
     else
-      mismatch($sformatf("%s: write %03h gave %s, expected wait states then OKAY", what, addr, response_text(0)));
+      mismatch($sformatf("%s: write %03h gave %s, expected %0d wait state(s) then OKAY",
+                         what, addr, response_text(0), waits));
   endtask
 
   task automatic fabric_reset_checks();
@@ -1264,7 +1274,7 @@ module itic_tb;
 
     // write in the first cycle after release
     fabric_reset_pulse(3);
-    write_after_release(A_CTRL, 32'h4, "CTRL write in the first cycle after HRESETn rose");
+    write_after_release(A_CTRL, 32'h4, "CTRL write in the first cycle after HRESETn rose", 2);
     expect_read(A_CTRL, 32'h4, "CTRL write in the first cycle after HRESETn rose");
 
     // refuse RUN 1 until the frame has ended
@@ -1295,7 +1305,7 @@ module itic_tb;
     $display("itic_tb: fabric reset at read cycle %0d", rd_cycle);
     fabric_reset_pulse(3);
     skip_register_reads = 1'b1;
-    write_after_release(A_CTRL, 32'h4, "CTRL write in the first cycle after HRESETn rose");
+    write_after_release(A_CTRL, 32'h4, "CTRL write in the first cycle after HRESETn rose", 2);
     expect_read(A_CTRL, 32'h4, "CTRL write in the first cycle after HRESETn rose");
     for (int i = 0; i < 4; i++) begin
       read_status(status);
@@ -1437,7 +1447,7 @@ module itic_tb;
     // write in the second cycle after release
     fabric_reset_pulse(2);
     @(negedge HCLK);
-    write_after_release(A_CTRL, 32'h2, "CTRL write in the second cycle after HRESETn rose");
+    write_after_release(A_CTRL, 32'h2, "CTRL write in the second cycle after HRESETn rose", 1);
     expect_read(A_CTRL, 32'h2, "CTRL write in the second cycle after HRESETn rose");
 
     // refuse configuration until the synchronized ACTIVE has crossed, then accept it
@@ -1450,6 +1460,90 @@ module itic_tb;
     expect_read(A_LOCK_THR, 32'h33, "LOCK_THR once ACTIVE has crossed");
     wait_stream_drained();
     rd_wait(16);
+
+    snapshot_after_short_reset();
+    reset_bypass_checks();
+  endtask
+
+  // The old acknowledge is still crossing when the new request is sent, so
+  // the request must stay open until its own acknowledge has come back.
+  task automatic snapshot_after_short_reset();
+    logic [31:0] status;
+
+    $display("itic_tb: fabreset snapshot in the first transfer after a short reset");
+
+    // leave one completed request behind, so that its acknowledge is high
+    fabric_reset_pulse(3);
+    repeat (16) @(posedge HCLK);
+    expect_write(A_SNAP, 32'h1, "SNAP before the short reset");
+    poll_status(ST_SNAP_BUSY, 1'b0, 64, "snapshot before the short reset", status);
+    if (status[ST_SNAP_VALID] !== 1'b1)
+      mismatch($sformatf("snapshot before the short reset ended with STATUS %08h", status));
+
+    // request again at once after a reset that spans a single HCLK edge
+    fabric_reset_pulse(0);
+    set_xfer(0, 1'b1, A_SNAP, 32'h1);
+    for (int i = 1; i < 4; i++)
+      set_xfer(i, 1'b0, A_STATUS, 32'h0);
+    ahb_exec(4);
+    if (xf[0].waits == 2 && !xf[0].error && !xf[0].broken)
+      compares++;
+    else
+      mismatch($sformatf("SNAP in the first cycle after a short reset gave %s, expected two wait states then OKAY",
+                         response_text(0)));
+
+    // The request needs two clk_rd edges to reach the read domain and the
+    // acknowledge four HCLK edges to come back, so these reads find it open.
+    for (int i = 1; i < 4; i++) begin
+      if (xf[i].rdata[ST_SNAP_BUSY] !== 1'b1 || xf[i].rdata[ST_SNAP_VALID] !== 1'b0)
+        mismatch($sformatf("STATUS %0d transfer(s) after a SNAP that followed a short reset read %08h, expected SNAP_BUSY and no SNAP_VALID",
+                           i, xf[i].rdata));
+      else
+        compares++;
+    end
+    poll_status(ST_SNAP_BUSY, 1'b0, 64, "snapshot after the short reset", status);
+    if (status[ST_SNAP_VALID] !== 1'b1 || status[ST_SNAP_INVALID] !== 1'b0)
+      mismatch($sformatf("snapshot after the short reset ended with STATUS %08h", status));
+    else
+      compares++;
+  endtask
+
+  // Check scan mode, with both reset synchronizers bypassed
+  task automatic reset_bypass_checks();
+    cycle_t c;
+
+    $display("itic_tb: fabreset with test_mode 1");
+    wait_stream_drained();
+    rd_wait(16);
+    test_mode = 1'b1;
+    reset_bypass = 1'b1;
+
+    // take a write in the first cycle after HRESETn rises with the usual single wait state
+    fabric_reset_pulse(3);
+    expect_write(A_CTRL, 32'h4, "CTRL write in the first cycle after HRESETn rose, test_mode 1");
+    expect_read(A_CTRL, 32'h4, "CTRL after a write in the first cycle, test_mode 1");
+
+    // pass groups through short read resets, taking the first group after each
+    for (int cycles = 1; cycles <= 3; cycles++) begin
+      for (int i = 0; i < 12 + cycles + 12; i++) begin
+        c = idle_cycle();
+        c.v = 1'b1;
+        c.smp = $urandom;
+        c.pass = 1'b1;
+        c.rst = (i >= 12 && i < 12 + cycles);
+        push_cycle(c);
+      end
+      push_idle(16);
+    end
+    wait_stream_drained();
+    rd_wait(16);
+
+    // return to functional mode once both synchronizers hold 1
+    test_mode = 1'b0;
+    rd_wait(LATENCY + 2);
+    reset_bypass = 1'b0;
+    expect_read(A_STATUS, 32'h2, "RD_RESET after read resets in test_mode", 32'h3);
+    expect_write(A_STATUS, 32'h2, "clear RD_RESET after test_mode");
   endtask
 
   // ------------------------------------------------------------------
