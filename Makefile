@@ -2,7 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/itic.toml
 SIGNOFF_OUT := build/signoff
-CI_CHECKS := lock,design,bench
+CI_CHECKS := lock,design,bench,mutants
 
 .PHONY: all help ci ci-bench ci-early signoff
 all: help
