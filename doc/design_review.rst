@@ -1,15 +1,20 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began. The
-review worked concrete cases through the plan (ordinary operation, limits and
-mode changes, and the budgets) and recorded only faults that a case could show.
-Five more cases (P1 to P5) were found later by reading the plan. The table
-keeps each fault with its failing case, its severity, the fix as it now stands
-in :doc:`spec` and :doc:`interface` (or the reason for none) and the run that
-covers it. The testbench runs are named in :doc:`verification`, the loop study
-is ``make model-loop``, and timing items are covered by the synthesis and
-placement reports in ``runs/``.
+The plan was reviewed before design work began. Concrete cases were worked
+through it (ordinary operation, limits and mode changes, and the budgets), and
+only faults that a case could show were recorded. Five more cases (P1 to P5)
+were found later by reading the plan again, and three weaknesses (W1 to W3)
+were found in the finished design. The table keeps each fault with its
+failing case, its severity, the fix as the design now has it (or the reason
+for none) and the run that covers it. The testbench runs are named in
+:doc:`verification`, the loop study is ``make model-loop``, and the
+synthesis, placement and routing records are in ``runs/``.
+
+Every testbench run named below passes bit-exact in ``signoff run
+signoff/itic.toml --only bench``. The loop figures quoted are from ``make
+model-loop`` at NTAPS 14, which applies the bounds of the loop figures in
+:doc:`spec`.
 
 .. list-table::
    :header-rows: 1
@@ -29,14 +34,17 @@ placement reports in ``runs/``.
        offset. With the gradient at accumulator bit 0 the taps also lag the
        drift by about 8 bits.
      - high
-     - The loop output r moves the taps in steps of 1/64 bit through the step
-       term st, and the offset counts r, so a slip recentres a response that
-       the taps really carry. The gradient enters the accumulator at
-       GSHIFT = 4, sized for a drift of 0.004 bit per group (spec, Tracking
-       loop and Aligned gradient).
-     - ``make model-loop`` at +0.1 % and -0.1 % over a 40,960-bit frame
-       (41 +/- 2 net slips per side) and at 0 % with noise (no net slip),
-       then workload
+     - The loop output r accumulates in a phase register, and each time the
+       phase passes 12/1024 bit, ``step_q`` moves the taps by 12/1024 bit
+       through the shift term st, a fourth-order central difference of the
+       taps scaled to that step. The offset counts r and the centring term
+       ct, so a slip at +-0.5 bit recentres a response that the taps really
+       carry. The gradient enters the accumulator at GSHIFT = 4, sized for a
+       drift of 0.004 bit per group (spec, Tracking loop and Aligned
+       gradient).
+     - ``make model-loop`` over 40,960-bit frames gives +41 and -41 net slips
+       per side at +-0.1 % (bound 41 +- 2), 0 at 0 % with noise, and 20.5 dB
+       of cancellation under drift. Then workload.
    * - O2
      - ``slip_q`` is set at edge k. At k+1 the pointer moves and the taps
        shift, but the group extracted at k+1 was given the old pointer, so its
@@ -70,8 +78,8 @@ placement reports in ``runs/``.
      - medium
      - ``err_latency_cycles`` is the first changed output cycle less x and
        the fixed tap-to-output delay of 5 cycles (spec, Error path).
-     - impulse, which model variants one cycle slower and one cycle faster
-       must fail
+     - impulse, which impulse_early and impulse_late must fail. The bench
+       reports an error latency of 5 cycles.
    * - O5
      - Frames on role entries 0 and 1 have run. RUN is dropped to change MU,
        the rotation restarts at entry 0, and the next capture overwrites the
@@ -80,19 +88,23 @@ placement reports in ``runs/``.
      - medium
      - The role index and the sets' complete flags persist across RUN, and
        ROLE_RESTART returns the index to 0 at the copy (interface, Run
-       handshake). Unlike the plan, one role index serves all three roles and
-       steps only at frame end, which waits for the capture to complete
-       (spec, Frame end).
-     - reconfig, workload
+       handshake). One role index serves all three roles and steps only at
+       frame end, which waits for the capture to complete (spec, Frame end).
+     - runcycle, reconfig, workload
    * - L1
      - HRESETn rises before HCLK edge h0 and the synchronized reset releases
        after h2. A write in h0 to h2 is sampled by flip-flops still in reset
        and lost, while HREADYOUT (reset value 1) and OKAY complete it.
      - high
-     - An address phase in the first cycle after release is taken, HREADYOUT
-       stays 0 until the fabric logic is out of reset, and the transfer then
-       completes normally (interface, Resets).
-     - fabreset, ahb
+     - The address phase registers have no reset, so a transfer in the first
+       cycle after release is taken. HREADYOUT stays low while the
+       synchronized reset is asserted, and the transfer then completes
+       normally. A write in the first cycle after release therefore has two
+       wait states, and one in the next cycle the usual one. HRESETn itself
+       is read by the slave only to hold HREADYOUT high while it is low
+       (interface, Resets, and the crossing of scheme other in
+       :doc:`integration`).
+     - fabreset (release check), ahb
    * - L2
      - HRESETn pulses at group 3,000 of 10,240. The ACTIVE synchronizer
        restarts at 0, a RUN = 1 write right after release gets OKAY, and the
@@ -110,17 +122,19 @@ placement reports in ``runs/``.
      - A read reset of 1 ns clears the acknowledge toggle while a snapshot
        request is open. A fabric synchronizer that samples the reset state
        misses so short a reset in about a third of HCLK phases, and the
-       fabric then answers from a bank that was never refilled. A read reset also clears an odd frame-end toggle and
-       makes a false frame end, and a fabric reset makes a false edge from a
-       toggle level of 1.
+       fabric then answers from a bank that was never refilled. A read reset
+       also clears an odd frame-end toggle and makes a false frame end, and a
+       fabric reset makes a false edge from a toggle level of 1.
      - medium
-     - A read reset is reported as RD_RESET and held until the fabric has seen
-       it. An open request then ends with SNAP_INVALID = 1, and the fabric
-       discards toggle edges that arrive while it handles the reset, so no
-       count is made or lost (interface, Snapshot, Events and Resets). For a
-       fabric reset the interface states only that the registers return to
-       their reset values.
-     - rdreset_sweep, fabreset
+     - The read domain raises a flag in reset and holds it for 32 ``clk_rd``
+       cycles after release and until the fabric acknowledges it, so even a
+       1 ns reset is seen and reported as RD_RESET. An open request then ends
+       with SNAP_INVALID = 1. The event toggles are not cleared by a read
+       reset, only at power-up with both domains in reset, and the fabric's
+       edge detectors follow the synchronized levels through a fabric reset
+       and count only outside it, so no count is made or lost (interface,
+       Snapshot, Events and Resets).
+     - rdreset_sweep, rdreset, fabreset (snapshot check)
    * - L4
      - During a read reset only history entry 0 is clocked. Entries 1 to 31
        keep their contents with the tag set, and errors that arrive after the
@@ -128,8 +142,10 @@ placement reports in ``runs/``.
        and make taps, offset and SRAM addresses unknown.
      - high
      - The synchronized reset is ORed into every clock-gate enable (spec,
-       Clocks and resets).
-     - rdreset, and the four-state simulation after reset
+       Clocks and resets). The snapshot bank alone has no reset, and nothing
+       but the fabric's read data depends on it.
+     - rdreset, and the four-state run ``make xcheck`` (651 comparisons, no
+       unknown control output after reset)
    * - L5
      - The role table steps from both sides on to both sides off at cycle T.
        Groups are in the FIR until T+4 and their errors arrive until about
@@ -151,9 +167,10 @@ placement reports in ``runs/``.
      - The gradient is split into the sum g (edge x+3) and the aligned,
        shifted ga (edge x+4), and kp and ki are registered at x+5 ahead of the
        loop at x+6. Error in to taps in use is 5 cycles of the 6 allowed
-       (spec, Pipeline). SLVT is kept to these cones (:doc:`plan`, Budgets).
-     - synthesis and placement timing at the gradient, product, offset and
-       accumulator endpoints
+       (spec, Pipeline). SLVT is 6.4 % of the routed cells (route-7).
+     - route-7, with a sign-off worst setup slack of +28.3 ps at SS. Timed
+       at SS alone, its offset loops have +234.2 and +250.9 ps and its
+       accumulator loops +34.5 and +39.0 ps (``runs/route-7.rst``).
    * - B2
      - HWDATA arrives 2.0 ns after HCLK and HRESP must leave by
        4.0 - 2.0 - 0.1 = 1.9 ns, so a combinational refusal has -0.1 ns
@@ -162,37 +179,46 @@ placement reports in ``runs/``.
      - Every write has one wait state in which the check is registered, and
        no path runs from HWDATA to HRESP (interface, Transfers). The plan had
        the wait state only on writes that can be refused.
-     - ahb, and the synthesis timing report (no HWDATA to HRESP path)
+     - ahb, and route-7 sign-off timing, in which every slack item passes
+       with the AHB-Lite port budgets
    * - B3
      - FIR and LMS are almost all per tap, about 700 cells per tap per side,
        plus about 95 for history and window. One tap therefore costs about
        1,600 cells over both sides, not 1,100, and NTAPS 16 gives about
        55,700 placed cells and 320 flip-flops on each slip select.
      - low
-     - The unit estimates were corrected, NTAPS is chosen from trial
-       syntheses at 8 and 16, and the slip-select tree is sized for the chosen
-       NTAPS (:doc:`plan`, Units and Sizing NTAPS).
-     - trial syntheses at NTAPS 8 and 16, with the cell difference over 8
-       recorded in ``runs/``
+     - NTAPS was chosen from trial syntheses. One tap costs 1,722 cells over
+       both sides, and NTAPS 14 came nearest to 50,000 placed cells. The slip
+       and step registers are kept as one copy per tap pair, so that each
+       copy selects two taps (:doc:`plan`, Sizing NTAPS and Timing).
+     - trial syntheses at NTAPS 8, 12, 14 and 16 (``runs/synth_trials.rst``).
+       Route-7 has 50,172 placed cells.
    * - B4
      - The size check admits 1.5 times ``cells`` in the synthesized netlist,
        so ``cells`` = 100,000 admits 150,000.
      - low
      - No change. ``cells`` is the sign-off ceiling, set at twice the 50,000
        estimate because synthesis settings alone can move the count by half.
-       The design is still planned at about 50,000 placed cells and tracked
-       against that figure.
-     - cell count of every synthesis and placement in ``runs/``
+       The design is tracked against about 50,000 placed cells.
+     - ``runs/table.csv``, which gives 45,524 synthesized and 50,172 placed
+       cells for route-7
    * - P1
      - The planned offset counted only the shift that the loop applied to the
        taps. Movement that LMS makes on its own is never counted, so after
        acquisition the response can sit up to 2 bits off the centre tap, and
        up to 4 bits after the drift reverses.
      - medium
-     - The offset also adds the centring term ct = sat_9((L - E) >>> KC),
-       formed from the tap magnitudes on either side of the centre (spec,
-       Tracking loop).
-     - ``make model-loop``, drift-reversal figure
+     - The offset also adds the centring term ct, which compares the balance
+       of the tap magnitudes D/S with the offset, as
+       ct = sat_9(((D << 10) + (D << 7) - S x u) >>> (KC + 8)) with
+       u = offset + 1024 x ``slip_q``. It is zero when the offset agrees with
+       the taps (spec, Tracking loop). A weakness remains. At single groups
+       just before a slip, the centre of the tap magnitudes reaches 0.51 to
+       0.61 bit from the span centre, although the 64-group averages stay at
+       0.42 to 0.46 bit. A slip moves the response by a whole bit, so the
+       centre cannot stay strictly inside +-0.5 bit.
+     - ``make model-loop``, drift-reversal frame (0.45 and 0.46 bit against
+       the 0.5 bit bound on the 64-group average)
    * - P2
      - A pointer that moved only with valid groups could not take a slip that
        falls in a valid gap, while the taps did take it. Bits and taps then
@@ -219,26 +245,65 @@ placement reports in ``runs/``.
        a frame end that did not happen, or acknowledges an open snapshot from
        a cleared bank.
      - medium
-     - The fabric discards toggle edges that arrive while it handles a read
-       reset, and an open request ends with SNAP_INVALID (interface, Events
-       and Snapshot). Each received edge is delayed until the reset flag is
-       sure to have arrived, so the flag is always seen first.
-     - rdreset_sweep
+     - The frame-event toggles are no longer cleared by a read-domain reset,
+       only at power-up when both domains are in reset, so a read reset makes
+       no edge on them. The snapshot bank has no reset, so a completed
+       snapshot stays readable. An open request ends with SNAP_INVALID
+       through the read-reset flag handshake. The acknowledge is still
+       cleared by the reset, and the fabric takes it two HCLK cycles behind
+       its synchronizer, so the flag always arrives first (interface, Events
+       and Snapshot).
+     - rdreset_sweep, which moves read resets of 1 to 3 cycles across the
+       HCLK phase
    * - P5
      - HRESETn falls during the wait state of a write. Unless the reset also
        ends the transfer, it is still pending when HRESETn rises, and either
        HREADYOUT stays low or the write lands in a freshly reset register
        file.
      - high
-     - While HRESETn is low HREADYOUT is 1, the transfer is abandoned and
-       nothing is written (interface, Resets).
+     - While HRESETn is low, HREADYOUT is driven high from HRESETn itself,
+       the transfer is abandoned and nothing is written. Transfers in the
+       first cycles after release are held with wait states until the
+       synchronized reset releases (interface, Resets).
      - fabreset
+   * - W1
+     - RUN = 0 and then RUN = 1 are written within the few ns before a sync
+       starts a frame. The synchronized ACTIVE is still 0, so RUN = 1 gets
+       OKAY, but the read domain sees RUN = 0 only while the new frame is
+       open and keeps its copy. A ROLE_RESTART or TAP_CLEAR in that write
+       does not act.
+     - low
+     - None yet. A sticky run-dropped flag in the read domain that drops the
+       copy at frame end would fix it.
+     - not covered
+   * - W2
+     - The decisions of a frame stop before FRAME_LEN groups have been
+       captured. The frame stays active until a read-domain reset (spec,
+       Frame end), so no further frame starts and configuration writes are
+       refused.
+     - low
+     - None yet. You recover with a read-domain reset.
+     - not covered
+   * - W3
+     - The window's prefetch flag (``u_up.u_window.fetching``) stuck at 1
+       survives mutation. The extra reads go past the frame, where the mask
+       sets every A[p] to 0, so they reach no output that the testbench
+       compares.
+     - low
+     - None yet. A check on the SRAM read addresses against the last
+       captured word would catch it.
+     - mutants, the one control survivor (19 of 20 caught)
 
-The review also recomputed the following and found them sound: 7 of the 8
-allowed cycles from sample in to sample out, the 32-entry history at ERR_LAG
-24, the 640-word bank map with one bank per set enabled, 13,500 um2 at 54 %
-utilization in a core of about 112 by 224 um, five SRAMs in 210 of the 224 um
-edge, 191 west pins and 22 south pins against their edges, the accumulator
-loop as planned at about 830 ps in RVT, SRAM hold at FF with the SRAM clock
-50 ps early, and SLVT near 15 % of cells. IR drop was not judged, because the
-plan gives no strap pitch.
+The review also recomputed the following and found them sound, and the design
+has since measured most of them. Sample in to sample out takes 7 of the 8
+allowed cycles, and the bench measures 7. The 32-entry history covers ERR_LAG
+24, and the 640-word bank map enables one bank per set. The outline came to a
+core of 111.51 by 225.18 um at 54.02 % utilization (``runs/floorplan.rst``),
+and five SRAMs take 210 um of its height. The 191 west pins and 22 south pins
+fit their edges at 1.165 and 4.486 um. The accumulator loop meets SS with
++34.5 ps on ``u_up`` (route-7). The SRAM clock pins are 60 to 70 ps ahead of
+the register mean, and no hold buffer drives an SRAM input (route-7). Hold at
+the SRAM inputs rests on the SRAM's typical-only view, so that margin is an
+estimate. SLVT is 6.4 % of the routed cells.
+Static IR drop was not judged by the review and has no sign-off measurement
+in ``runs/``. See the README for the current sign-off state.

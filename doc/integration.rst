@@ -54,13 +54,38 @@ AHB-Lite outputs               clk_fab                    0.0 / 2.0
 
 ``clk_rd`` has a period of 1.0 ns and ``clk_fab`` (on ``HCLK``) 4.0 ns. Setup
 uncertainty is 30 ps on ``clk_rd`` and 100 ps on ``clk_fab``, and hold
-uncertainty is 8 ps on both. These budgets apply in the functional mode. In
-scan shift both clocks run at 10.0 ns, and the limits give the ports only
-their driver and load. Clocks, resets and test ports have no delay budget in
-either mode.
+uncertainty is 8 ps on both. The table applies in the functional mode. The
+scan ports take their budgets from ``signoff/itic.toml``, on the clock of
+their chain (``clk_rd`` for chains 0 to 6, ``clk_fab`` for chain 7).
+
+=============================  =====  ==============  ===============
+scan ports                     mode   input delay     output delay
+=============================  =====  ==============  ===============
+``scan_in*``, ``scan_out*``    func   0.0 / 0.5       0.0 / 0.5
+``scan_in*``, ``scan_out*``    shift  0.0 / 4.0       0.0 / 4.0
+=============================  =====  ==============  ===============
+
+In scan shift both clocks run at 10.0 ns. The tester must hold the
+functional inputs still through shift, and the functional outputs are bounded
+to one shift period only. Clocks, resets and ``test_mode`` have no delay
+budget in either mode.
 
 Every stream port is registered next to the pin, and the AHB-Lite slave
 registers its write check, so no path runs from ``HWDATA`` to ``HRESP``.
+``HREADYOUT`` also follows ``HRESETn`` directly (see `Resets`_).
+
+The routed design (route-7) measured the clock figures below, from the
+parasitics that sign-off extracts, with each corner timed alone.
+
+=======================  ==========  ==========  ==========
+figure                   SS          TT          FF
+=======================  ==========  ==========  ==========
+clk_rd mean arrival      275.5 ps    203.2 ps    163.2 ps
+clk_rd port skew         5.0 ps      4.5 ps      4.9 ps
+clk_fab port skew        0.9 ps      0.9 ps      1.0 ps
+=======================  ==========  ==========  ==========
+
+The register skew is 13.9 ps and the clock slew at most 30.8 ps at TT. ``make clocks`` reports the latency and skew of the final design again.
 
 Resets
 ------
@@ -69,165 +94,201 @@ Each domain has its own reset input and its own synchronizer. Assertion is
 asynchronous, release comes two edges of the domain's own clock later, and
 ``test_mode`` bypasses the synchronizer in scan test. The flip-flops behind it
 are reset synchronously, so the domain's clock must run while its reset is
-low. The outcome of every reset case is tabled in :doc:`interface`, Resets,
-and you should release each reset only with its clock running.
+low. Release each reset only with its clock running, and release ``HRESETn``
+from a flip-flop on ``HCLK``, because the AHB-Lite slave reads it directly as
+well. The outcome of every reset case is tabled in :doc:`interface`, Resets.
 
 When ``rst_rd_n`` alone is asserted, the frame in progress ends. Taps, loops,
 the role index and the sets' complete flags are cleared, the read domain
 drops its configuration copy, and ACTIVE falls. Stream inputs are ignored and
 ``smp_out_valid`` is 0 from the assertion until two ``clk_rd`` edges after
 release. The fabric keeps its registers, sets RD_RESET in STATUS and ends an
-open snapshot request with SNAP_INVALID. With RUN still 1 the read domain
-copies the configuration again. Because every set has lost its complete flag,
-each side stays disabled (UP_STALE or LO_STALE) until its set has been
-captured again, so cancellation resumes only after the neighbour tracks have
-been read once more.
+open snapshot request with SNAP_INVALID. A snapshot that completed before the
+reset stays readable, and the EVENTS counts go on, because neither the
+snapshot bank nor the event toggles are cleared by a read reset. With RUN
+still 1 the read domain copies the configuration again. Because every set has
+lost its complete flag, each side stays disabled (UP_STALE or LO_STALE) until
+its set has been captured again, so cancellation resumes only after the
+neighbour tracks have been read once more.
 
 When ``HRESETn`` alone is asserted, the registers return to their reset values
 and RUN is 0. The read domain finishes its current frame on the copy it holds
 and then stops. While ``HRESETn`` is low, ``HREADYOUT`` is 1 and any transfer
 in progress is abandoned. A transfer whose address phase falls in the first
-cycle after release is held with ``HREADYOUT`` low until the fabric logic is
-out of reset, and then completes. The synchronized ACTIVE resets to 1, so
-configuration writes and RUN = 1 are refused for about three ``HCLK`` cycles,
-until the real value has crossed.
+cycle after release is taken and held with wait states until the synchronized
+reset has released. A write there has two wait states, and a write one cycle
+later the usual one (the ``fabreset`` run checks both). The synchronized
+ACTIVE resets to 1, so configuration writes and RUN = 1 are refused for about
+three ``HCLK`` cycles, until the real value has crossed.
 
 Clock-domain crossings
 ----------------------
 
-``clk_rd`` and ``clk_fab`` are asynchronous. Every crossing below is to be
+``clk_rd`` and ``clk_fab`` are asynchronous. Every path between them is
 constrained with ``set_max_delay -ignore_clock_latency`` of 1.0 ns and
 ``set_false_path -hold``, so the bits of one crossing arrive within 1.0 ns of
-each other. The classes are those of *CDC classification: finding classes,
+each other. The table follows the ``[[crossing]]`` entries of
+``signoff/itic.toml``, one row per signal or group, and gives the scheme of
+that entry. The classes are those of *CDC classification: finding classes,
 severity and typical fixes* (the finding-class table), and the verdicts (fix,
 waive with evidence, or accept with a reason) follow *CDC & RDC course,
-Capstone: Sign Off a Multi-clock Peripheral*, "Classify the Report" (Severity,
-and Answer key). Apart from the read reset of the snapshot bank, no crossing
-needs a fix. The structural crossing
-check of sign-off has not run yet, because the RTL of the crossings is not yet
-written, so the table gives the expected finding for each crossing, not a
-report.
+Capstone: Sign Off a Multi-clock Peripheral*, "Classify the Report"
+(Severity, Common pitfall and Answer key). No crossing is left for a fix.
+The sign-off crossing check reads the same entries. See the README for its
+current result.
 
 .. list-table::
    :header-rows: 1
    :widths: 15 25 17 43
 
    * - crossing
-     - scheme
+     - structure (scheme)
      - class and verdict
      - reason
-   * - RUN, fabric to read
-     - ``itic_sync`` in ``clk_rd``, reset value 0, fed straight from the CTRL
-       flip-flop
+   * - RUN, fabric to read (``u_regs.run``)
+     - ``itic_sync`` in ``clk_rd`` without reset, fed straight from the CTRL
+       flip-flop (synchroniser)
      - synchronized single-bit level, accept
      - RUN is a register output with no logic before the synchronizer. It
        changes at most once per AHB write, and every write has a wait state,
-       so it holds for at least 8 ns, many ``clk_rd`` periods.
-   * - ACTIVE, read to fabric
-     - ``itic_sync`` in ``clk_fab``, reset value 1
+       so it holds for at least 8 ns. The synchronizer has no reset, so that
+       RUN is known in the first cycle after a read-domain reset.
+   * - ACTIVE, read to fabric (``u_ctrl.active``)
+     - ``itic_sync`` in ``clk_fab``, reset value 1 (synchroniser)
      - synchronized single-bit level, accept
      - ACTIVE is a register output. The fabric uses it to refuse writes and
-       shows it in STATUS. Between back-to-back frames it can be low for only
-       a few ``clk_rd`` cycles, which the fabric may miss, but that happens
-       only while the read domain still sees RUN = 1. The reset value 1 makes
-       a fabric reset refuse writes until the real value has crossed.
-   * - configuration copy, fabric to read
-     - FRAME_LEN, LAGS, GAINS, ROLE_LEN, ROLE0 to ROLE3 and LOCK_THR are
-       sampled without a synchronizer by the read domain's copy registers,
-       whose load is qualified by the synchronized RUN
-     - multi-bit crossing without a synchronizer, waived with evidence as a
-       qualified, quasi-static crossing ("Classify the Report", Common
-       pitfall)
-     - Written reason. Configuration is written only while RUN = 0 and the
-       synchronized ACTIVE = 0, and it is copied only at a synchronized RUN
-       edge with no frame open. The last configuration write ends at least
-       one write, 8 ns, before RUN rises, and the next can start only after
-       RUN has been written to 0 again, at least 8 ns after it rose. The copy
-       is taken within about 3 ns of the rise (1.0 ns of path and two
-       ``clk_rd`` edges), so the sampled values have been stable for longer
-       than the 1.0 ns skew bound. Evidence: the fabreset and reconfig runs
-       and the max-delay constraint. The reason no longer holds if a
-       configuration field is ever written with RUN = 1 or read by the read
-       domain outside the copy.
-   * - snapshot request, fabric to read
+       shows it in STATUS. The reset value 1 makes a fabric reset refuse
+       writes until the real value has crossed. Between back-to-back frames
+       ACTIVE can be low for only a few ``clk_rd`` cycles, which the fabric
+       may miss. The case in which that matters is W1 in
+       :doc:`design_review`.
+   * - snapshot request, fabric to read (``u_regs.snap_req``)
      - toggle in ``clk_fab`` on each accepted SNAP write, ``itic_sync`` and
-       an edge detector in ``clk_rd``
+       an edge detector in ``clk_rd`` (synchroniser)
      - event carried by a toggle, accept
-     - A SNAP write is refused while SNAP_BUSY is 1, so the toggle changes
-       at most once per completed handshake and holds for its whole round
-       trip.
-   * - snapshot acknowledge, read to fabric
-     - toggle in ``clk_rd`` after the bank has loaded, ``itic_sync`` and an
-       edge detector in ``clk_fab``
-     - event carried by a toggle, accept
-     - The read domain toggles it once per request, and no new request can
-       arrive before the fabric has seen this edge.
-   * - snapshot bank, read to fabric
-     - taps, offset, frequency and state of both sides loaded at one
-       ``clk_rd`` edge behind a clock gate, read by the fabric only while
-       SNAP_VALID is 1
-     - multi-bit data qualified by a handshake, waive with evidence
-     - The bank loads only on a request, and SNAP_VALID is set only from the
-       synchronized acknowledge, after the load. The bank therefore holds
-       still whenever the fabric can read it, until the next request, which
-       first sets SNAP_BUSY and makes the words read 0. A read-domain reset
-       is the exception: as :doc:`spec` stands, the reset reaches the bank
-       through its clock gate and clears it while SNAP_VALID may still be 1.
-       This is a reset-domain crossing ("Reset crossing" in the finding-class
-       table) and stays open until the bank is kept out of the read reset or
-       the fabric stops reading it first.
-   * - frame start and frame end events, read to fabric
-     - one toggle each in ``clk_rd``, ``itic_sync`` and an edge detector in
-       ``clk_fab``, counted in EVENTS
+     - A SNAP write is refused while SNAP_BUSY is 1, so the toggle changes at
+       most once per handshake. The read domain loads no snapshot while its
+       read-reset flag is up, and its acknowledge follows the synchronized
+       request in every cycle, so a request left over from before a read
+       reset is absorbed unanswered.
+   * - snapshot acknowledge, read to fabric (``u_cdc.ack_rd``)
+     - toggle in ``clk_rd`` set at the bank load, ``itic_sync`` without
+       reset and two more ``HCLK`` stages in ``clk_fab`` (synchroniser)
+     - event carried by a toggle, accept. Reconvergence with the read-reset
+       flag, accept with the skew bound
+     - A read reset clears the acknowledge and raises the flag at one
+       ``clk_rd`` edge. The two synchronizers can resolve one ``HCLK`` cycle
+       apart, so the two added stages make the flag always arrive first, and
+       the fabric completes no snapshot while it handles a read reset. After
+       a fabric reset the acknowledge must differ from the request once
+       before it can complete one, because an answer to the cleared request
+       can still be on its way. Evidence: the rdreset_sweep run, which moves
+       read resets of 1 to 3 cycles across the ``HCLK`` phase, and the
+       snapshot check of the fabreset run.
+   * - frame start and frame end, read to fabric (``u_cdc.start_toggle``,
+       ``u_cdc.end_toggle``)
+     - one toggle each in ``clk_rd``, ``itic_sync`` without reset and an
+       edge detector in ``clk_fab``, counted in EVENTS (synchroniser)
      - event carried by a toggle, accept
      - Frames start at least about 76 ``clk_rd`` cycles apart (one group,
-       the 7-cycle pipeline, 64 cycles of drain and the prefetch), so each
-       toggle level lasts many ``HCLK`` periods and no edge is lost.
-   * - read-reset flag, read to fabric, with its acknowledge back
-     - flag set in ``clk_rd`` while the read domain is in reset, synchronized
-       into ``clk_fab``, cleared when the fabric's acknowledge has crossed
-       back
+       the 7-cycle pipeline, 64 cycles of drain and the arming), so each
+       toggle level lasts many ``HCLK`` periods and no edge is lost. The
+       toggles are cleared only while both domains are in reset, so a reset
+       of one domain alone makes no false edge. The edge detectors follow
+       the levels through a fabric reset and count only outside it.
+   * - read-reset flag, read to fabric (``u_cdc.rd_flag``), and its
+       acknowledge, fabric to read (``u_cdc.flag_ack``)
+     - flag set in ``clk_rd`` during reset, held for 32 cycles after release
+       and until the acknowledge has crossed back. ``itic_sync`` in each
+       direction (synchroniser)
      - reset crossing closed by a handshake, accept
      - The flag is held until the fabric acknowledges it, so a read reset
        shorter than one ``HCLK`` period is still seen. RD_RESET in STATUS
-       records it until software clears it.
-   * - toggles against the read-reset flag, in the fabric
-     - each received toggle edge is delayed until the flag, crossing on its
-       own synchronizer, is sure to have arrived, and an edge that arrives
-       while the reset is being handled is discarded
-     - reconvergence of two synchronized signals, accept with the skew bound
-     - A read reset clears the toggles, and the two synchronizers can resolve
-       a cycle apart. Delaying the toggle edge bounds the skew, so the flag is
-       always seen first and the reset makes no false count or false
-       acknowledge. Evidence: the rdreset_sweep run, which moves resets of 1
-       to 3 cycles across the ``HCLK`` phase.
+       records it until software clears it. The flag's synchronizer in
+       ``clk_fab`` has no reset, so a read reset that overlaps a fabric
+       reset is acknowledged without being reported.
+   * - configuration copy, fabric to read (``u_regs.frame_len``,
+       ``err_lag``, ``dec_lag``, ``gains``, ``role_len``, ``roles``,
+       ``lock_thr``, ``role_restart``, ``tap_clear`` to ``u_cdc.copy_*``)
+     - sampled without a synchronizer by the read domain's copy registers,
+       whose load is qualified by the synchronized RUN with no frame active
+       and no copy held (qualified)
+     - multi-bit crossing without a protocol, waived with evidence as a
+       qualified, quasi-static crossing ("Classify the Report", Common
+       pitfall)
+     - Written reason. Configuration is written only while RUN = 0 and the
+       synchronized ACTIVE = 0, and ROLE_RESTART and TAP_CLEAR are written
+       in the same write as RUN. The read domain copies only while the
+       synchronized RUN is 1, with no frame active and no copy held. The
+       copy follows a RUN = 1 write within about 3 ns (1.0 ns of path and two
+       ``clk_rd`` edges), and no write can change a field sooner than 8 ns
+       after it, so the sampled values have been stable for longer than the
+       1.0 ns skew bound.
+       Evidence: the fabreset, reconfig and runcycle runs and the max-delay
+       constraint. The reason no longer holds if a configuration field is
+       ever written with RUN = 1 or read by the read domain outside the copy.
+   * - snapshot bank, read to fabric (``u_ctrl.snap_*`` to
+       ``u_ahb.HRDATA``)
+     - taps, offset, frequency and state of both sides loaded at one
+       ``clk_rd`` edge behind a clock gate, without reset, and read by the
+       fabric only while SNAP_VALID is 1 (qualified)
+     - multi-bit data qualified by a handshake, waived with evidence
+     - The bank loads only on a request, and SNAP_VALID is set only from the
+       synchronized acknowledge matching the request, after the load. The
+       bank therefore holds still whenever the fabric can read it, until the
+       next request, which first sets SNAP_BUSY and makes the words read 0.
+       The bank has no reset and its gate does not open on reset, so a
+       read-domain reset leaves a completed snapshot readable. Evidence: the
+       workload, roles and rdreset_sweep runs.
    * - ``rst_rd_n`` and ``HRESETn``
      - ``itic_rst_sync`` in each domain: asynchronous assertion, release
        after two edges of the domain's clock, bypassed by ``test_mode``
+       (reset)
      - reset synchronizer present, accept as a confirmed negative ("Classify
        the Report", Answer key)
      - This is the structure that the "Reset crossing" class asks for. The
        synchronizer flip-flops are not scanned, and no scan chain ends on
        them.
+   * - fabric reset into the read domain (``u_rst_fab.stage2_n``)
+     - the fabric's synchronized reset, synchronized again by ``itic_sync``
+       without reset in ``clk_rd`` (reset)
+     - reset crossing with a synchronizer in the destination, accept
+     - It is used only to clear the event toggles while the read domain is
+       in reset as well, which happens at power-up. A read reset alone
+       leaves the toggles as they are.
+   * - ``HRESETn`` at the AHB-Lite slave (``HRESETn`` to ``u_ahb.phase``)
+     - read directly, without the synchronizer (other)
+     - reset crossing, waived with evidence
+     - Written reason. ``HRESETn`` is released on an ``HCLK`` edge by the
+       reset controller. While it is low the slave only forces
+       ``HREADYOUT`` high and clears the pending transfer. No flip-flop is
+       reset or released by ``HRESETn`` directly.
+       Evidence: the fabreset run, which releases ``HRESETn`` 0.1 ns after
+       an ``HCLK`` edge. The reason no longer holds if the reset controller
+       releases ``HRESETn`` off the ``HCLK`` edge.
 
 Hand-off views
 --------------
 
-The views below are to be built by ``make`` from the final routed database. None
-has been built yet. The Liberty views take the SRAM timing from the kit's
-typical-only model, so their SRAM arcs are estimates.
+The views are built by ``make`` from the final design into
+``build/handoff/``. The final design is the routed route-7 database, or the
+last ECO variant if ``make eco`` has been run since (``build/pnr/final.source``
+names it). The Liberty views take the SRAM timing from the kit's typical-only
+model, so their SRAM arcs are estimates.
 
-======================================  ==================  ===============
-view                                    make target         status
-======================================  ==================  ===============
-GDS, merged with the cells and SRAMs    ``make gds``        not yet built
-LEF abstract                            ``make lef``        not yet built
-Liberty at SS and at FF                 ``make lib``        not yet built
-gate-level netlist with scan            ``make netlist``    not yet built
-SPEF                                    ``make spef``       not yet built
-SDC, functional and scan shift          ``make sdc``        not yet built
-all of the above                        ``make handoff``    not yet built
-======================================  ==================  ===============
+==================================================  ==================  ===========================
+view                                                make target         file in ``build/handoff/``
+==================================================  ==================  ===========================
+GDS, merged with the cells and SRAMs                ``make gds``        ``itic.gds``
+LEF abstract                                        ``make lef``        ``itic.lef``
+Liberty at SS and at FF, each corner timed alone    ``make lib``        ``itic_ss.lib``,
+on the extracted wires                                                  ``itic_ff.lib``
+gate-level netlist with scan                        ``make netlist``    ``itic.v``
+SPEF of the routed wires                            ``make spef``       ``itic.spef``
+SDC of the functional mode, as written by the flow  ``make sdc``        ``itic.sdc``
+all of the above                                    ``make handoff``
+==================================================  ==================  ===========================
 
-The written pin order (``pins/west.txt`` and ``pins/south.txt``) is part of the
-hand-off and is already committed.
+The scan-shift constraints are not among the views. You take them from
+``constraints/shift.sdc``. The written pin order (``pins/west.txt`` and
+``pins/south.txt``) is part of the hand-off and is committed.

@@ -9,12 +9,16 @@ of the lower neighbour track, formed from the neighbours' hard decisions, which
 the block captured from the detector when those tracks were read. The SoC has
 one read channel, so this block is its whole interference path. It is hardened
 flat in ASAP7 and signed off at SS, 0.63 V and 100 C, with nine
-``fakeram_256x64`` SRAMs and about 50,000 placed cells.
+``fakeram_256x64`` SRAMs and 14 taps per side, which come to about 50,200
+placed cells.
 
 The behaviour is specified in :doc:`spec` and the ports and registers in
 :doc:`interface`. This page gives you the structure, the floorplan and the
-budgets that the RTL and the flow are built to. Every figure on it is an
-estimate, because no synthesis or placement has run yet.
+budgets that the RTL and the flow are built to. A figure that has been
+measured names the run in ``runs/`` that measured it. Figures without a run
+are estimates and are marked as such. Timing at the SRAM pins rests on the
+SRAM's typical-only view with a 10 % derate, so those slacks are estimates
+too.
 
 Data flow
 ---------
@@ -28,8 +32,11 @@ and saturates them, and the canceled group leaves 7 cycles after it entered.
 The detector returns its errors ERR_LAG cycles after the canceled group. Each
 side pairs them with the history entry of that group, adapts its taps by LMS
 and drives its tracking loop from the correlation of the errors with the slope
-of its own estimate. When the tracked offset passes half a bit, the side slips
-its window by one bit and shifts its taps by one place in the same cycle.
+of its own estimate. The loop moves the taps in steps of 12/1024 bit through a
+fourth-order stencil on the taps, and a centring term keeps the tracked offset
+in line with the balance of the tap magnitudes. When the offset passes half a
+bit, the side slips its window by one bit and shifts its taps by one place in
+the same cycle.
 
 Meanwhile the detector's decisions for the current track are written into the
 third SRAM set at 4 bits per cycle. The role table rotates the three sets from
@@ -38,17 +45,17 @@ track to track, so the set captured now is read as a neighbour later.
 Units
 -----
 
-The cell figures are estimates for NTAPS = 12, with about 1,600 cells per tap
-over both sides. They predate the step and centring
-terms of the tracking loop (st and ct in :doc:`spec`), which add per-tap logic
-to ``itic_lms`` and two sums to ``itic_tracker``. The first synthesis replaces
-them.
+The split by unit below is the estimate for NTAPS = 12 that the block was
+planned on. No synthesis has reported cells by unit, so it has not been
+replaced. It predates the step and centring terms of the tracking loop (st
+and ct in :doc:`spec`), which add per-tap logic to ``itic_lms`` and two sums
+to ``itic_tracker``.
 
 =========================  ===================================================  ===============
 unit                       function                                             cells (est.)
 =========================  ===================================================  ===============
 ``itic_ctrl``              sector framing, frame length, role table, read side  800
-                           of the run handshake, frame events
+                           of the run handshake, frame events, snapshot bank
 ``itic_nbuf``              nine ``itic_sram`` in three sets of three banks,     3,500
                            capture word assembly, bank select, read pipeline
                            per side
@@ -72,6 +79,22 @@ layout                     clock tree, hold and repair buffers                  
 total                                                                           about 49,300
 =========================  ===================================================  ===============
 
+The whole-block counts have since been measured. The table in ``runs/table.csv``
+gives the synthesized cells of each netlist and the placed cells of its layout
+(standard cells, taps and fill aside).
+
+=================================  =====  ===========  ============  ==========
+netlist                            NTAPS  synthesized  placed        run
+=================================  =====  ===========  ============  ==========
+first full netlist                 12     39,593       42,179        place-2
+finished control logic             12     41,693       not recorded  route-4
+14 taps, loop changes              14     45,524       50,172        route-7
+=================================  =====  ===========  ============  ==========
+
+In route-7 the layout adds 4,648 cells to the netlist, against the 7,000
+estimated. Of these, 621 are clock tree cells, 740 are hold buffers and 603
+form the scan enable tree (``runs/route-7.rst``).
+
 SRAMs, clock gates and synchronizers are instantiated only through their
 wrappers (``itic_sram``, ``itic_icg``, ``itic_sync`` and ``itic_rst_sync``).
 
@@ -85,26 +108,30 @@ slave and the register file. In scan shift both run at 100 MHz with
 one on ``HCLK``. No chain crosses a domain or ends on the first stage of a
 synchronizer.
 
-Each domain has its own reset synchronizer. Every other flip-flop is reset
-synchronously from it, because no ASAP7 scan flip-flop has an asynchronous
+Each domain has its own reset synchronizer. Every other flip-flop with a
+reset takes it synchronously, because no ASAP7 scan flip-flop has an asynchronous
 reset, and the synchronized reset is ORed into every clock-gate enable so that
-gated flip-flops are reset too.
+gated flip-flops are reset too. The snapshot bank is the exception. It has no
+reset, so a completed snapshot stays readable through a read-domain reset.
 
 These signals cross between the domains:
 
 =================================  ================  =======================================================
 crossing                           direction         scheme
 =================================  ================  =======================================================
-RUN                                fabric to read    two-flop synchronizer
+RUN                                fabric to read    two-flop synchronizer without reset
 ACTIVE                             read to fabric    two-flop synchronizer, reset value 1
 configuration registers            fabric to read    copied by the read domain, qualified by the
                                                      synchronized RUN with no frame open
 snapshot request                   fabric to read    toggle, synchronizer and edge detector
-snapshot acknowledge               read to fabric    toggle, synchronizer and edge detector
-snapshot bank                      read to fabric    held data, read under the synchronized acknowledge
+snapshot acknowledge               read to fabric    toggle, synchronizer, two more HCLK stages
+snapshot bank                      read to fabric    held data, read only while SNAP_VALID is 1
 frame start and frame end          read to fabric    one toggle each, counted in EVENTS
-read-domain reset                  read to fabric    flag held until the fabric acknowledges it
+read-reset flag                    read to fabric    flag held until the fabric's acknowledge returns
+fabric reset                       fabric to read    synchronized, so that the event toggles clear only
+                                                     while both domains are in reset
 ``rst_rd_n``, ``HRESETn``          into each domain  reset synchronizer
+``HRESETn`` at the AHB-Lite slave  into fabric       read directly to force HREADYOUT high
 =================================  ================  =======================================================
 
 Every crossing path is constrained with ``set_max_delay -ignore_clock_latency``
@@ -116,7 +143,8 @@ Floorplan
 
 The outline is a 1:2 rectangle with the long edge to the west, where the
 equalizer and the detector abut. The core is divided into three bands from
-west to east, following the data flow from the pins to the SRAMs.
+west to east, following the data flow from the pins to the SRAMs. The band
+widths are planning figures, and placement sets the real boundaries.
 
 =================  =======  ====================================================================
 band               width    contents
@@ -125,18 +153,22 @@ I/O                ~15 um   port registers, sample delay and ``itic_out`` at mid
                             input and broadcast, decision pipeline, and in the south-west corner
                             the AHB-Lite slave, registers and crossings next to ``HCLK`` and
                             ``HRESETn``
-sides              ~50 um   ``u_up`` in the north half and ``u_lo`` in the south half, mirror
-                            images about the mid-line, each from west to east: FIR, LMS array
-                            with the tracker and ``slip_q`` at its centre, history, window
-SRAMs              ~45 um   nine ``fakeram_256x64`` in two columns, read registers and bank
+sides              ~50 um   ``u_up`` in the north half and ``u_lo`` in the south half, each
+                            from west to east: FIR, LMS array with the tracker at its centre,
+                            history, window
+SRAMs              ~42 um   nine ``fakeram_256x64`` in two columns, read registers and bank
                             multiplexers in the channel between them
 =================  =======  ====================================================================
 
 The SRAM is 16.72 by 42 um, with every pin on its west edge on M4 and M1 to M4
-blocked over it. Five SRAMs stand in a column at the east edge and four in a
-column inside it, each in R0 or MX so that its pins face west. An 8 um channel
-separates the columns, and the outer column's buses cross the inner column on
-M5 to M7.
+blocked over it. Five SRAMs stand in the outer column at the east edge, ten M4
+tracks (0.48 um) apart so that the wire into the lowest pin keeps its spacing
+from the SRAM below. Four stand in the inner column with five equal gaps of
+11.44 um, through which rows and the outer column's buses on M2 to M4 pass.
+Every SRAM is placed in R0 with its pins facing west, and every origin is
+rounded to the M4 track pitch so that its pins lie on tracks. The columns are
+8.01 um apart (``runs/floorplan.rst``, ``runs/route-1.rst`` and
+``runs/route-3.rst``).
 
 Pins follow the committed order files. The 191 data and AHB-Lite pins are on
 the west edge in ``pins/west.txt``, and the 22 clock, reset and scan pins on
@@ -145,15 +177,27 @@ the south edge in ``pins/south.txt``, with ``clk_rd`` at the middle and
 on M5.
 
 Signals and clocks are routed on M1 to M7. M8 and M9 carry only power. The
-read-clock tree runs north from ``clk_rd`` along the border of the I/O and
-side bands. The SRAM clock pins are driven from their own branch, about 50 ps
-ahead of the registers around them, so that hold at the SRAM inputs (50 ps in
-the typical view, derated by 10 %) needs few delay cells.
+SRAM clock pins are driven from their own branch of the read-clock tree, ahead
+of the registers around them, so that hold at the SRAM inputs needs few delay
+cells. The tree aimed for 50 ps. Routed, the SRAM clock pins are 60 to 70 ps
+ahead of the register mean at SS, and no hold buffer drives any of the 675 SRAM
+inputs (route-7). Hold at the SRAM inputs rests on the SRAM's typical-only
+view, so its margin is an estimate.
 
-The power grid uses the M1 and M2 follow-pin rails, narrow M5 straps that tie
-the rails, and M8 horizontal and M9 vertical straps that carry the current.
-Vias are stacked at the cut pitches of the ASAP7 kit. M5 straps over each SRAM
-tap its M4 supply rails. The block's power pins are on M9.
+The power grid uses the M1 and M2 follow-pin rails, M5 straps that tie the
+rails up to M8, and M8 horizontal and M9 vertical straps that carry the
+current. The block's power pins are on M9.
+
+=====  ===========  =================  ======================================
+layer  direction    width, pitch (um)  use
+=====  ===========  =================  ======================================
+M1     vertical     0.018 rails        follow-pin rails
+M2     horizontal   0.018 rails        follow-pin rails
+M5     vertical     0.12, 10.8         ties the rails up to M8
+M5     vertical     0.12, 2.7          over each SRAM, taps its M4 rails
+M8     horizontal   1.6, 21.6          power
+M9     vertical     1.6, 21.6          power and the block pins
+=====  ===========  =================  ======================================
 
 Budgets
 -------
@@ -165,17 +209,17 @@ Every register-to-register path on ``clk_rd`` has 1,000 ps at SS. After the
 30 ps setup uncertainty and the 5 % late derate, about 924 ps remain for
 clock-to-Q, logic and setup time (970 / 1.05). The estimates below use two SS
 figures, an SDFH clock-to-QN of about 99 ps in RVT and 73 ps in LVT, and a
-full-adder sum of 128 ps and 94 ps. Logic depth is counted in full-adder sums:
-one for a carry-save level, 2.5 to 3 for a carry-propagate add of 10 to 24
-bits, and half of one for a select, a saturation or a compare. Wire delay is
-not counted. On these terms an RVT path has room for about 6.4 full-adder sums
+full-adder sum of 128 ps and 94 ps. Logic depth is counted in full-adder sums.
+A carry-save level counts one, a carry-propagate add of 10 to 24 bits 2.5 to
+3, and a select, a saturation or a compare half of one. Wire delay is not
+counted. On these terms an RVT path has room for about 6.4 full-adder sums
 before setup, and an LVT path for about 9.
 
 =============================  =====  ======================================================  =====  =========  =========  ===========
 path                           edge   logic                                                   depth  RVT (ps)   LVT (ps)   cells
 =============================  =====  ======================================================  =====  =========  =========  ===========
-accumulator loop, each tap     x+5    acc, ga and the two step terms in a 4:2 compressor,     6.5    931        684        LVT
-                                      20-bit add, saturation, 3:1 slip select
+accumulator loop, each tap     x+5    acc, ga and the two stencil differences in a 4:2        6.5    931        684        LVT
+                                      compressor, 20-bit add, saturation, 3:1 slip select
 offset loop                    x+6    (freq >>> 10) + kp, saturation to 9 bits, offset + r +  7      995        731        LVT
                                       ct in carry-save form, 12-bit add, compare at +-512
 gradient sum g                 x+3    sign select, four-input sum, 11-bit add, after a        5      739 +      543 +      RVT
@@ -192,42 +236,69 @@ The two loops must close in one cycle with no multicycle path, so they set the
 clock. Without the split, the gradient stage counts about 9 plus the broadcast,
 and the offset loop with its shifts inside about the same. Both would miss the
 period even in LVT, which is why the pipeline in :doc:`spec` splits them. The
-accumulator loop as first planned (acc + ga, saturation, select) counted about
-4 and fitted RVT. The tracking loop's step term st adds two operands to it, so
-it goes to LVT with the offset loop. SLVT is held in reserve for the cones that
-placement shows short, and it must stay under 35 % of cells. ``slip_q`` fans
-out to every accumulator flip-flop of its side (240 at NTAPS 12, 320 at 16)
-and ``step_q`` to the step terms of every tap. Both are placed at the centre
-of the tap array and drive balanced buffer trees.
+stencil adds two operands to the accumulator loop, so it goes to LVT with the
+offset loop. SLVT is held for the cones that placement shows short, and it
+must stay under 35 % of cells.
+
+``slip_q`` selects every accumulator bit of its side (280 flip-flops at
+NTAPS 14) and ``step_q`` the stencil of every tap. The tracker therefore
+keeps one copy of each per tap pair, held one-hot as down and up, so that
+each copy drives two taps and no decode stands in the accumulator loop.
 
 Before the layout goes on, the placed design must show a worst setup slack at
 SS of no worse than -50 ps, with scan flip-flops, clock gates, derates and
 uncertainty included. Hold is checked at SS and FF with 8 ps of uncertainty.
-Port budgets are listed in :doc:`integration`.
+Port budgets are listed in :doc:`integration`. The measured figures are these.
+
+=======================================  ==========  ==========  ==========
+figure                                   value       corner      run
+=======================================  ==========  ==========  ==========
+worst setup slack, placed                +11.7 ps    SS          place-2
+worst setup slack, sign-off              +28.3 ps    SS          route-7
+worst hold slack, sign-off               +9.4 ps     FF          route-7
+``u_up`` offset loop, routed             +234.2 ps   SS          route-7
+``u_lo`` offset loop, routed             +250.9 ps   SS          route-7
+``u_up`` accumulator loop, routed        +34.5 ps    SS          route-7
+``u_lo`` accumulator loop, routed        +39.0 ps    SS          route-7
+SLVT share, routed                       6.4 %                   route-7
+=======================================  ==========  ==========  ==========
+
+The loop figures come from a session with the slow corner alone on the
+sign-off parasitics, which read +26.0 ps for the whole design. The worst
+sign-off path runs from ``u_up.u_tracker.unslipped[3]`` to
+``u_up.u_tracker.centre[4]``, in the registers that feed the centring term.
+The accumulator loop is the tighter of the two loops, although the estimate
+put the offset loop deeper.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-At about 0.14 um2 per placed cell, 50,000 cells take about 7,200 um2. The nine
-SRAMs take 9 x 16.72 x 42 = 6,320 um2. At the starting utilization of 54 %
-(cells and macros over core) that needs 13,500 / 0.54 = 25,000 um2 of core.
-The outline script sizes a 1:2 die around it with a core margin of 1.08 um,
-which gives a die of about 113.4 by 226.8 um and a core of about 111.2 by
-224.6 um. The script takes the cell area from the synthesized netlist, with
-every flip-flop counted at the size of its scan cell. The outline is fixed at
-RTL freeze.
+The outline was sized once from the first full netlist (39,593 cells at
+NTAPS 12) and then frozen (``runs/floorplan.rst``). Its cells take 7,243.2 um2
+with every flip-flop counted at the size of its SDFH scan cell, and the nine
+SRAMs take 9 x 16.72 x 42 = 6,320.2 um2. At the starting utilization of 54 %
+(cells and macros over core) that needs 13,563.4 / 0.54 = 25,117 um2 of core.
 
-Five SRAMs take 210 um of the 224.6 um core height, which leaves about 14 um
-for the gaps between them. The two columns and the channel take
-2 x 16.72 + 8 = 41.4 um of the SRAM band.
+The die width w solves (w - 2m)(2w - 2m) = A for the core area A and the core
+margin m = 1.08 um, and is rounded to a multiple of 0.27 um so that the width
+and the doubled height fall on the row and site grid. This gives a die of
+113.67 by 227.34 um and a core of 111.51 by 225.18 um, at 54.02 %
+utilization. You rerun ``make outline`` only if the outline must be sized
+again, because it rewrites ``flow/outline.mk``.
+
+The outline was kept when NTAPS went to 14, so the routed design runs at
+59.4 % utilization, with 8,589.1 um2 of standard cells (route-7).
+
+Five SRAMs take 210 um of the 225.18 um core height. The four gaps of 0.48 um
+between them take 1.92 um of the 15.18 um left. The two columns and the
+channel take 2 x 16.72 + 8.01 = 41.45 um of the SRAM band.
 
 Pins
 ~~~~
 
-The west edge carries 191 pins over about 221 um (the die height less 3 um at
-each corner), 1.16 um apart, or about 24 M4 tracks at a pitch of 48 nm. The
-south edge carries 22 pins about 4.5 um apart, with ``clk_rd`` at the
-middle.
+The west edge carries 191 pins over 221.34 um (the die height less 3 um at
+each corner), 1.165 um apart, or about 24 M4 tracks at a pitch of 48 nm. The
+south edge carries 22 pins 4.486 um apart, with ``clk_rd`` at the middle.
 
 Power
 ~~~~~
@@ -235,20 +306,34 @@ Power
 Static IR drop must stay within 3 % of 0.63 V, 18.9 mV, on each rail. Every
 SRAM instance is counted at 2.5 mW, because any bank of a set can be the
 active one, so the SRAMs alone draw 22.5 mW, or about 36 mA. The cell power
-comes from the activity of the workload run and has not been measured.
+comes from the activity of the workload run. The flow's own drop analysis in
+route-7 reads over 30 % of the supply, but it picks its own feeds and leaves
+out the M8 and M9 resistances, so it does not stand for the sign-off drop.
+The sign-off drop is measured by the full sign-off run. See the README for the
+current sign-off state.
 
 Sizing NTAPS
 ------------
 
 NTAPS is even and lies between 8 and 16. Throughput does not depend on it, so
-it is chosen for size. You synthesize the full design at NTAPS 8 and at 16 and
-take the cost of one tap as the difference in cells divided by 8. Add the
-layout's buffers (about 7,000 cells until a placement measures them) to get a
-placed count for each even NTAPS, and choose the one nearest 50,000 placed
-cells. By the estimate above NTAPS 8 gives about 42,900 cells, 12 gives about
-49,300 and 16 about 55,700. Both trial syntheses and the choice are recorded in
-``runs/``. The outline is then recomputed from the chosen synthesis and the
-slip-select trees are sized for it.
+it is chosen for size. The full design was synthesized at NTAPS 8, 12, 14 and
+16 (``runs/synth_trials.rst``). One tap costs 1,722 cells over both sides,
+taken from 8 to 16, against the 1,600 estimated. With 7,000 cells added for
+the layout, the placed estimates were as follows.
+
+=====  ===========  =============  ================
+NTAPS  synthesized  placed (est.)  synthesis slack
+=====  ===========  =============  ================
+8      32,898       39,900         -33 ps
+12     39,584       46,600         +8 ps
+14     42,952       50,000         -2 ps
+16     46,671       53,700         -95 ps
+=====  ===========  =============  ================
+
+NTAPS 14 comes nearest to 50,000 placed cells and was chosen. The final
+netlist at 14, with the step and centring terms and the finished control
+logic, has 45,524 cells, and its routed layout has 50,172 placed cells
+(route-7).
 
 Verification
 ------------
@@ -256,21 +341,33 @@ Verification
 The specification and a cycle-accurate Python model come before the RTL. The
 model writes the stimulus and the expected output of every run into
 ``tests/cases/``, and the testbench compares every output bit in every cycle,
-as :doc:`verification` describes. Its runs are workload, gaps, edges, impulse,
-runcycle, roles, histmax, rdreset, reconfig, ahb, fabreset and rdreset_sweep.
-The workload run reports the throughput and latency figures that the locked
-limits hold and gives the activity for power. ``make model-loop`` shows the
-tracking loop at the drift limits before the tracker and LMS RTL is frozen.
-:doc:`design_review` lists which run covers each fault that the review found.
+as :doc:`verification` describes. ``make model-loop`` shows the tracking loop
+at the drift limits, and :doc:`design_review` lists which run covers each
+fault that the review found.
+
+The results below come from ``signoff run signoff/itic.toml`` with
+``--only bench`` and with ``--only coverage,mutants``.
+
+======================================  ==========================================
+figure                                  result
+======================================  ==========================================
+testbench runs (workload, gaps, edges,  12 of 12 pass, bit-exact
+impulse, runcycle, roles, histmax,
+rdreset, reconfig, ahb, fabreset,
+rdreset_sweep)
+samples per cycle                       4.000
+sample in to sample out                 7 cycles (limit 8)
+error in to taps in use                 5 cycles (limit 6)
+line coverage                           97.4 % (at least 90 %)
+branch coverage                         94.4 % (at least 90 %)
+mutants, whole design                   30 of 30 caught
+mutants, control                        19 of 20 caught
+======================================  ==========================================
+
+The one surviving control mutant holds the window's prefetch flag at 1. It is
+listed as W3 in :doc:`design_review`.
 
 Sign-off covers the testbench on the RTL and the netlists, equivalence,
 clock-domain crossings, timing in both modes at SS and FF, the layout checks
-and static IR drop, against the limits in ``signoff/itic.limits.toml``.
-
-Not yet measured
-----------------
-
-IR drop has not been analysed, because the power grid, the placement and the
-workload's activity do not exist yet. The strap pitch of M5, M8 and M9 is
-therefore not yet chosen. It is set from the first static IR run on the placed
-design, with every SRAM at 2.5 mW, and then recorded on this page.
+and static IR drop, against the limits in ``signoff/itic.limits.toml``. See
+the README for the current sign-off state.

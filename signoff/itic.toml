@@ -34,3 +34,60 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# Write data outside every register field, and the transfer-type bit that
+# only tells SEQ from NONSEQ and BUSY from IDLE, which this slave answers alike
+[[allow]]
+what = "unread_input"
+names = ["HTRANS[0]", "HWDATA[20]", "HWDATA[21]", "HWDATA[22]", "HWDATA[23]",
+         "HWDATA[28]", "HWDATA[29]", "HWDATA[30]", "HWDATA[31]"]
+reason = "no register field holds these bits, and single transfers need only HTRANS[1]"
+
+# Crossings, classified in the integration notes
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.ack_rd", "u_cdc.end_toggle", "u_cdc.flag_ack", "u_cdc.rd_flag", "u_cdc.start_toggle", "u_ctrl.active", "u_regs.run", "u_regs.snap_req"]
+reason = "levels and toggles that change once per handshake or frame: RUN, ACTIVE, the snapshot request and acknowledge, the frame events and the read-reset flag with its acknowledge"
+
+# The AHB slave reads HRESETn itself only to hold HREADYOUT high and drop
+# the pending transfer while it is low; HRESETn is released on an HCLK edge
+[[crossing]]
+scheme = "other"
+from = ["HRESETn"]
+to = ["u_ahb.phase"]
+reason = "HRESETn is released on an HCLK edge by the reset controller, and while it is low the slave only forces HREADYOUT high and clears the pending transfer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_rd_n"]
+reason = "asserted asynchronously, released through the read domain's own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["HRESETn"]
+reason = "asserted asynchronously, released through the fabric domain's own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_fab.stage2_n"]
+reason = "the fabric's synchronized reset, synchronized again into the read domain so that the event toggles clear only while both domains are in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.tap_clear", "u_regs.roles", "u_regs.role_restart", "u_regs.role_len", "u_regs.lock_thr", "u_regs.gains", "u_regs.frame_len", "u_regs.err_lag", "u_regs.dec_lag"]
+to = ["u_cdc.copy_*"]
+reason = "quasi-static configuration: written only while RUN is 0 and the synchronized ACTIVE is 0, and copied by the read domain only on the synchronized RUN with no frame active"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.snap_*"]
+to = ["u_ahb.HRDATA"]
+reason = "the snapshot bank is held after its load, and the fabric's read data loads from it only with the synchronized acknowledge matching the request"
+
+# Scan flops are swapped in after the floorplan and stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement; the RTL leaves scan_in unread and ties scan_out low"
