@@ -275,7 +275,7 @@ Loop figures
 ------------
 
 The reset gains come from the reference model. ``make model-loop`` runs the
-study below with NTAPS = 12 and ERR_LAG = 12, prints the table, and fails when
+study below with NTAPS = 14 and ERR_LAG = 12, prints the table, and fails when
 a figure misses its bound.
 
 =========  =====  ===========================================================
@@ -305,24 +305,24 @@ from cleared taps.
 ==================================  ======  ======  ======  =======  ======  =======
 frame                               net up  net lo  ITI in  ITI out  centre  bound
 ==================================  ======  ======  ======  =======  ======  =======
-up +0.1 %, lo -0.1 %, no noise      +41     -41     765.9   6.84     0.44    41 +- 2
-up -0.1 %, lo +0.1 %, no noise      -41     +41     752.8   6.64     0.45    41 +- 2
-0 %, noise 2                        0       0       760.1   1.99     0.07    0
+up +0.1 %, lo -0.1 %, no noise      +41     -41     765.9   6.89     0.45    41 +- 2
+up -0.1 %, lo +0.1 %, no noise      -41     +41     752.8   6.68     0.45    41 +- 2
+0 %, noise 2                        0       0       760.1   2.04     0.07    0
 drift reversing mid-frame, noise 2  0       0       774.4   7.51     0.46    0.5 bit
 ==================================  ======  ======  ======  =======  ======  =======
 
 ITI in and ITI out are the interference powers in sample units squared before
 and after the block, over each frame after its first 1,024 groups, with the
-noise taken out. Cancellation is 20.5 dB under drift and 25.8 dB at 0 %. The
+noise taken out. Cancellation is 20.5 dB under drift and 25.7 dB at 0 %. The
 reversing frame drifts at +0.1 % on the upper side and -0.1 % on the lower
 side for its first half and the other way for its second.
 
 Centre is the largest offset from the span centre, (NTAPS-1)/2, of the point
 that splits the tap magnitudes in halves, averaged over 64 groups, after the
-first 1,024 groups of the frame. Taken at every group, that point reaches 0.52
-to 0.55 bit, and the magnitude-weighted centroid reaches 0.59 bit, in the
-groups just before a slip. A slip moves the response by one whole bit, so the
-centre sweeps one bit between slips and cannot stay strictly inside +-0.5 bit.
+first 1,024 groups of the frame. Taken at every group, that point reaches 0.51
+to 0.57 bit, and the magnitude-weighted centroid reaches 0.56 to 0.61 bit, in
+the groups just before a slip. A slip moves the response by one whole bit, so
+the centre sweeps one bit between slips and cannot stay strictly inside +-0.5 bit.
 
 No slip falls at 0 %. Under drift a side takes 41 to 45 slips in a frame for
 its net 41, and 42 to 46 in the reversing frame; the extra slips come in pairs
