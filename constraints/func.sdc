@@ -74,12 +74,15 @@ set_output_delay {*}$fabric_clock -min 0 [get_ports {scan_out[7]}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_rd_n] -to [get_cells u_rst_rd.stage*]
 # Removal is made safe by the synchronizer, so no hold check applies.
 set_false_path -hold -from [get_ports rst_rd_n]
-# HRESETn asserts asynchronously to HCLK, and with test_mode low it reaches only
-# its reset synchronizer, so it is bounded like rst_rd_n instead of taking an
-# AHB delay.
+# HRESETn asserts asynchronously to HCLK, and with test_mode low it reaches its
+# reset synchronizer and HREADYOUT alone, so it is bounded like rst_rd_n
+# instead of taking an AHB delay.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports HRESETn] -to [get_cells u_rst_fab.stage*]
 # Removal is made safe by the synchronizer, so no hold check applies.
 set_false_path -hold -from [get_ports HRESETn]
+# HRESETn also forces HREADYOUT high while it is low, so that the bus is free
+# at once. Bound that path to one HCLK period, the output budget included.
+set_max_delay 4000 -ignore_clock_latency -from [get_ports HRESETn] -to [get_ports HREADYOUT]
 
 # Crossings
 # Read to fabric: synchronizers, toggle handshakes and the snapshot bank, which

@@ -50,27 +50,28 @@ scheme = "synchroniser"
 from = ["u_cdc.ack_rd", "u_cdc.end_toggle", "u_cdc.flag_ack", "u_cdc.rd_flag", "u_cdc.start_toggle", "u_ctrl.active", "u_regs.run", "u_regs.snap_req"]
 reason = "levels and toggles that change once per handshake or frame: RUN, ACTIVE, the snapshot request and acknowledge, the frame events and the read-reset flag with its acknowledge"
 
-# The AHB slave reads HRESETn itself only to hold HREADYOUT high and drop
-# the pending transfer while it is low; HRESETn is released on an HCLK edge
-[[crossing]]
-scheme = "other"
-from = ["HRESETn"]
-to = ["u_ahb.phase"]
-reason = "HRESETn is released on an HCLK edge by the reset controller, and while it is low the slave only forces HREADYOUT high and clears the pending transfer"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_rd_n"]
+modes = ["func"]
 reason = "asserted asynchronously, released through the read domain's own synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["HRESETn"]
+modes = ["func"]
 reason = "asserted asynchronously, released through the fabric domain's own synchronizer"
+
+# In scan test test_mode bypasses both reset synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_rd_n", "HRESETn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that the tester controls each reset from its port"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_rst_fab.stage2_n"]
+from = ["u_rst_fab.stage2"]
 reason = "the fabric's synchronized reset, synchronized again into the read domain so that the event toggles clear only while both domains are in reset"
 
 [[crossing]]

@@ -3,7 +3,7 @@
 TB_DIR := build/tb
 TB_TOP := itic_tb
 TB_SOURCES := tb/itic_tb.sv
-TB_MODELS := sim/fakeram_256x64.v sim/ICGx1_ASAP7_75t_R.v
+TB_MODELS := sim/fakeram_256x64.v sim/ICGx1_ASAP7_75t_R.v sim/INVx1_ASAP7_75t_R.v sim/AO22x1_ASAP7_75t_R.v
 TB_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TB_PERIOD_NS := 1.0
 TB_RUN ?= ahb
