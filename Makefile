@@ -17,6 +17,7 @@ help:
 	@echo "make synth        synthesis; make equiv proves the netlist against the RTL"
 	@echo "make place        floorplan, power grid, scan and global placement"
 	@echo "make check-layout floorplan and scan targets on the placed design"
+	@echo "make scan-shift   shift through every scan chain of the routed netlist"
 	@echo "make layout       clock trees, routing, fill and GDS"
 	@echo "make handoff      GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC"
 
@@ -25,6 +26,7 @@ include tools/tools.mk
 -include tb/tb.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include scripts/scan.mk
 
 # Continuous integration
 ci: ci-bench
