@@ -10,6 +10,10 @@ set core_top [expr {double([$core yMax]) / $dbu}]
 set site 0.054
 set row 0.27
 
+# The SRAM pins sit on M4 tracks only when the origin lies on a multiple of
+# the M4 track pitch, and the router finds no access to pins off the tracks
+set track 0.048
+
 # Find the SRAMs by master and order them by bank name
 set memories {}
 foreach inst [$block getInsts] {
@@ -25,24 +29,30 @@ set master [[$block findInst [lindex $memories 0]] getMaster]
 set width [expr {double([$master getWidth]) / $dbu}]
 set height [expr {double([$master getHeight]) / $dbu}]
 
-# Stack five in the outer column against the east core edge
+# Stack five in the outer column against the east core edge. The lowest pin
+# (rd_out[0]) lies 0.048 um above the macro edge, too close to the M4 blockage
+# of an abutting SRAM below for the router to reach it, so the stack keeps a
+# gap of ten M4 tracks between neighbours.
 set channel 8.0
+set stack_gap [expr {10 * $track}]
 set outer_x [expr {$core_left + floor(($core_right - $width - $core_left) / $site) * $site}]
 set inner_x [expr {$core_left + floor(($outer_x - $channel - $width - $core_left) / $site) * $site}]
-set spare [expr {$core_top - $core_bottom - 5 * $height}]
+set spare [expr {$core_top - $core_bottom - 5 * $height - 4 * $stack_gap}]
 if {$spare < 0} {
   error "macros: the core is too low for five SRAMs in a column"
 }
 set y [expr {$core_bottom + floor($spare / 2.0 / $row) * $row}]
+set y [expr {round($y / $track) * $track}]
 set slots {}
 for {set index 4} {$index >= 0} {incr index -1} {
-  lappend slots [list $outer_x [expr {$y + $index * $height}]]
+  lappend slots [list $outer_x [expr {$y + $index * ($height + $stack_gap)}]]
 }
 
 # Spread four in the inner column with equal gaps, so that rows and wires pass between them
 set gap [expr {($core_top - $core_bottom - 4 * $height) / 5.0}]
 for {set index 3} {$index >= 0} {incr index -1} {
-  set y [expr {$core_bottom + floor(($gap + $index * ($height + $gap)) / $row) * $row}]
+  set y [expr {$core_bottom + $gap + $index * ($height + $gap)}]
+  set y [expr {round($y / $track) * $track}]
   lappend slots [list $inner_x $y]
 }
 

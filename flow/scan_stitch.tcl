@@ -135,6 +135,10 @@ foreach chain $chains {
     if {[llength [[$driver getMaster] getMTerms]] <= 4} {
       odb::dbInst_destroy $driver
     }
+  } elseif {$old ne "NULL" && [$old getName] eq [$out_port getName]} {
+    # Rename a tie net that other loads share, since a net named like the
+    # port but not on it is renamed in the netlist and not in the SPEF
+    $old rename "scan_out_${index}_constant"
   }
   puts "scan: chain $index has [llength $chain] flops, last [[lindex $chain end 0] getName]"
   incr index

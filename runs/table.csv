@@ -1,3 +1,19 @@
 run,netlist_cells,stage,placed_cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,slvt_pct,result
 place-1,39593,place,42179,14.6,0.0,,0.0998,,7465.4,54.9,5.2,fail: 8 unconstrained SI endpoints
 place-2,39593,place,42179,11.7,0.0,-2.5,0.0998,,7465.5,54.9,5.2,pass
+route-1,39593,cts,,26.4,0.0,10.0,,,,,,pass
+route-1,39593,grt,,,,,,,,,,fail: no access to 417 SRAM pins (DRT-0073)
+route-2,39593,grt,,9.4,0.0,10.1,0,,,,,pass
+route-3,41693,cts,,18.8,0.0,10.0,,,,,,pass
+route-3,41693,route,,,,,0,4,,,,fail: 4 M4 spacing markers at abutted SRAMs
+route-4,41693,cts,,18.5,0.0,10.0,,,,,,pass
+route-4,41693,final,,18.4,0.0,7.3,0,0,,,,pass
+route-5,45524,cts,,18.4,0.0,9.7,,,,,,pass
+route-5,45524,final,50220,20.2,0.0,9.9,0,0,,,6.4,pass
+route-6,45524,cts,,17.8,0.0,10.0,,,,,,pass
+route-6,45524,final,50214,14.7,0.0,8.7,0,0,8609.1,59.5,5.9,fail: 6 scan outputs without a port buffer (signoff electrical)
+route-7,45524,cts,,18.1,0.0,10.0,,,,,,pass
+route-7,45524,final,50172,17.5,0.0,9.7,0,0,8589.1,59.4,6.4,fail: 76 drc markers in the grid (M6.W.2 and V7.M7.EN.1); timing and drop pass
+eco-1,45524,final,,30.2,0.0,12.5,0,0,,,,pass: trial with a 30 ps setup margin
+route-8,45524,cts,,25.3,0.0,10.0,,,,,,pass
+route-8,45524,final,50109,9.9,0.0,9.6,0,0,8591.8,59.4,7.0,fail: sign-off drop 5.30 % (limit 3 %) and crossings; drc clean

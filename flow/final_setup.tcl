@@ -1,0 +1,6 @@
+# Final report set-up
+
+# Give M8 and M9 the extraction rules' resistance, which the platform leaves
+# out, or the power grid analysis stops on the straps there
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
