@@ -10,14 +10,20 @@ PNR_NETLIST := build/syn/itic.synth.v
 PNR_SDC := constraints/func.sdc
 PNR_THREADS := 8
 
+# Clock tree options of laypnr's own. The skew bound keeps the tree builder
+# from spending skew on timing, which would move the port registers.
+PNR_CTS_ARGS := -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -max_skew 40 -sink_clustering_enable -repair_clock_nets
+
 # ORFS on laypnr, starting from the synthesized netlist. The -o options keep
 # make from running the flow's own synthesis.
 PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(PNR_DIR) \
   OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(PNR_THREADS) \
+  CTS_ARGS='$(PNR_CTS_ARGS)' \
   -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
-.PHONY: outline floorplan place pnr-clean
+.PHONY: outline floorplan place cts grt route finish layout eco pnr-clean
 
 # Size the outline from the netlist, once, because the outline is then frozen
 outline: $(PNR_NETLIST)
@@ -28,12 +34,12 @@ outline: $(PNR_NETLIST)
 # because the -o options hide the change from the flow
 $(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST)
 	mkdir -p $(PNR_RESULTS)
-	rm -f $(PNR_RESULTS)/1_synth.* $(PNR_RESULTS)/[23]_*
+	rm -f $(PNR_RESULTS)/1_synth.* $(PNR_RESULTS)/[2-6]_*
 	cp $< $@
 
 $(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC)
 	mkdir -p $(PNR_RESULTS)
-	rm -f $(PNR_RESULTS)/1_synth.* $(PNR_RESULTS)/[23]_*
+	rm -f $(PNR_RESULTS)/1_synth.* $(PNR_RESULTS)/[2-6]_*
 	cp $< $@
 
 floorplan: $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc
@@ -44,6 +50,91 @@ floorplan: $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc
 place: floorplan
 	$(PNR_FLOW) place
 	PLACED_DEF=$(PNR_DIR)/placed.def $(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_6_check
+
+cts: place
+	$(PNR_FLOW) cts
+
+grt: cts
+	$(PNR_FLOW) grt
+
+route: grt
+	$(PNR_FLOW) route
+
+finish: route
+	$(PNR_FLOW) finish
+	$(call pnr_export,$(PNR_RESULTS))
+
+layout: finish build/pnr/final.png
+
+# Export a results folder as the final design: the DEF written from the
+# database, and the stream with its pin metal on the drawing layers
+define pnr_export
+	@echo "export: final.def and final.gds from $(1)"
+	ODB=$(1)/6_final.odb DEF=$(PNR_DIR)/final.def \
+	  laypnr -threads $(PNR_THREADS) -exit flow/export_def.tcl > $(PNR_DIR)/export.log
+	klayout -zz -rd input=$(1)/6_final.gds -rd output=$(PNR_DIR)/final.gds -r flow/gds_pins.py
+	echo $(1) > $(PNR_DIR)/final.source
+endef
+
+# Repair the routed base run in a variant of its own, then finish that
+PNR_ECO_RESULTS := $(PNR_DIR)/results/asap7/itic/eco
+eco: $(PNR_RESULTS)/5_route.odb
+	mkdir -p $(PNR_ECO_RESULTS)
+	ECO_FROM=$(PNR_RESULTS) $(PNR_FLOW) FLOW_VARIANT=eco \
+	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(PNR_FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	$(call pnr_export,$(PNR_ECO_RESULTS))
+
+# Hand-off views of the final design, each corner's timing model written in
+# a session with that corner alone
+HANDOFF_DIR := build/handoff
+PNR_FINAL = $(shell cat $(PNR_DIR)/final.source 2>/dev/null || echo $(PNR_RESULTS))
+VIEW_FLOW = VIEW_RESULTS=$(PNR_FINAL) VIEW_SDC=$(CURDIR)/$(HANDOFF_DIR)/views.sdc $(PNR_FLOW)
+
+.PHONY: clocks handoff gds lef lib netlist spef sdc
+
+# Clock latency and skew of the final design
+clocks: build/pnr/final.def
+	REPORT_RESULTS=$(PNR_FINAL) $(PNR_FLOW) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clocks > $(PNR_DIR)/clocks.log
+	grep "^clocks:" $(PNR_DIR)/clocks.log
+
+handoff: gds lef lib netlist spef sdc
+	@ls -l $(HANDOFF_DIR)
+
+$(HANDOFF_DIR)/views.sdc: $(PNR_SDC)
+	mkdir -p $(HANDOFF_DIR)
+	sed '/set_driving_cell/d' $< > $@
+
+gds: build/pnr/final.gds
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $(HANDOFF_DIR)/itic.gds
+
+# The final design comes from the last finish or ECO
+build/pnr/final.def build/pnr/final.gds:
+	$(MAKE) --no-print-directory finish
+
+lef: $(HANDOFF_DIR)/views.sdc build/pnr/final.def
+	VIEW_LEF=$(CURDIR)/$(HANDOFF_DIR)/itic.lef $(VIEW_FLOW) CORNERS=slow \
+	  run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_lef
+
+lib: $(HANDOFF_DIR)/views.sdc build/pnr/final.def
+	VIEW_LIB=$(CURDIR)/$(HANDOFF_DIR)/itic_ss.lib $(VIEW_FLOW) CORNERS=slow \
+	  run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_ss
+	VIEW_LIB=$(CURDIR)/$(HANDOFF_DIR)/itic_ff.lib $(VIEW_FLOW) CORNERS=fast \
+	  run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_ff
+
+netlist: build/pnr/final.def
+	mkdir -p $(HANDOFF_DIR)
+	cp $(PNR_FINAL)/6_final.v $(HANDOFF_DIR)/itic.v
+
+spef: build/pnr/final.def
+	mkdir -p $(HANDOFF_DIR)
+	cp $(PNR_FINAL)/6_final.spef $(HANDOFF_DIR)/itic.spef
+
+sdc: build/pnr/final.def
+	mkdir -p $(HANDOFF_DIR)
+	cp $(PNR_FINAL)/6_final.sdc $(HANDOFF_DIR)/itic.sdc
 
 pnr-clean:
 	rm -rf $(PNR_DIR)/results $(PNR_DIR)/logs $(PNR_DIR)/reports $(PNR_DIR)/objects
