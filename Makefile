@@ -2,9 +2,9 @@
 
 SIGNOFF_CONFIG := signoff/itic.toml
 SIGNOFF_OUT := build/signoff
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: all help ci ci-bench ci-early signoff
+.PHONY: all help ci ci-bench ci-early signoff own-checks
 all: help
 
 help:
@@ -38,3 +38,22 @@ ci-bench:
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early build/pnr/placed.def --out $(SIGNOFF_OUT)/early
+
+# Whole sign-off from a clean checkout, then the project's own checks. Each
+# check runs even when one before it fails, and the target fails if any did.
+OWN_CHECKS := model-loop xcheck check-layout check-layout-bad slvt-share clocks scan-shift scan-shift-bad
+
+signoff: layout handoff
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/itic || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own-checks: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
+	echo "own-checks: all passed"

@@ -8,13 +8,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid, with block pins on M9. M6 and M7 carry straps of their
 # own, because a via stack from M5 straight to M8 leaves M6 and M7 pads as
-# tall as the M8 strap, which breaks the M6 width and V7 enclosure rules.
+# tall as the M8 strap, which breaks the M6 width and V7 enclosure rules. The
+# M6 straps stay under the 0.64 um width limit, and both layers are doubled
+# against the first such grid, whose thin M6 alone fed the SRAMs and dropped
+# 5.3% (run route-8).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.192 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 
