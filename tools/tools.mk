@@ -1,4 +1,7 @@
 # Tool names and their own options
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 -include tools/synth.mk
 -include tools/pnr.mk
 -include tools/sim.mk
