@@ -298,7 +298,7 @@ The review also recomputed the following and found them sound, and the design
 has since measured most of them. Sample in to sample out takes 7 of the 8
 allowed cycles, and the bench measures 7. The 32-entry history covers ERR_LAG
 24, and the 640-word bank map enables one bank per set. The outline came to a
-core of 111.51 by 225.18 um at 54.02 % utilization (``runs/floorplan.rst``),
+core of 115.29 by 232.74 um at 54.12 % utilization (``runs/floorplan.rst``),
 and five SRAMs take 210 um of its height. The 191 west pins and 22 south pins
 fit their edges at 1.165 and 4.486 um. The accumulator loop meets SS with
 +34.5 ps on ``u_up`` (route-7). The SRAM clock pins are 60 to 70 ps ahead of

@@ -273,31 +273,30 @@ put the offset loop deeper.
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-The outline was sized once from the first full netlist (39,593 cells at
-NTAPS 12) and then frozen (``runs/floorplan.rst``). Its cells take 7,243.2 um2
-with every flip-flop counted at the size of its SDFH scan cell, and the nine
-SRAMs take 9 x 16.72 x 42 = 6,320.2 um2. At the starting utilization of 54 %
-(cells and macros over core) that needs 13,563.4 / 0.54 = 25,117 um2 of core.
+The outline is sized from the netlist of the frozen RTL (45,828 cells at
+NTAPS 14, ``runs/floorplan.rst``). Its cells take 8,201.6 um2 with every
+flip-flop counted at the size of its SDFH scan cell, and the nine SRAMs take
+9 x 16.72 x 42 = 6,320.2 um2. At the starting utilization of 54 % (cells and
+macros over core) that needs 14,521.8 / 0.54 = 26,892 um2 of core.
 
 The die width w solves (w - 2m)(2w - 2m) = A for the core area A and the core
 margin m = 1.08 um, and is rounded to a multiple of 0.27 um so that the width
 and the doubled height fall on the row and site grid. This gives a die of
-113.67 by 227.34 um and a core of 111.51 by 225.18 um, at 54.02 %
-utilization. You rerun ``make outline`` only if the outline must be sized
-again, because it rewrites ``flow/outline.mk``.
+117.45 by 234.90 um (27,589 um2) and a core of 115.29 by 232.74 um, at
+54.12 % utilization; the floorplan of route-10 measures 54.21 %. You rerun
+``make outline`` only if the outline must be sized again, because it
+rewrites ``flow/outline.mk``. An earlier outline of 113.67 by 227.34 um, sized
+from the NTAPS 12 netlist, started the NTAPS 14 netlist at 57.9 %.
 
-The outline was kept when NTAPS went to 14, so the routed design runs at
-59.4 % utilization, with 8,589.1 um2 of standard cells (route-7).
-
-Five SRAMs take 210 um of the 225.18 um core height. The four gaps of 0.48 um
-between them take 1.92 um of the 15.18 um left. The two columns and the
+Five SRAMs take 210 um of the 232.74 um core height. The four gaps of 0.48 um
+between them take 1.92 um of the 22.74 um left. The two columns and the
 channel take 2 x 16.72 + 8.01 = 41.45 um of the SRAM band.
 
 Pins
 ~~~~
 
-The west edge carries 191 pins over 221.34 um (the die height less 3 um at
-each corner), 1.165 um apart, or about 24 M4 tracks at a pitch of 48 nm. The
+The west edge carries 191 pins over 228.90 um (the die height less 3 um at
+each corner), about 1.2 um apart, or about 24 M4 tracks at a pitch of 48 nm. The
 south edge carries 22 pins 4.486 um apart, with ``clk_rd`` at the middle.
 
 Power

@@ -415,3 +415,19 @@ configuration copy, L_cap, the data path, the SRAM address and write data) have
 no reset, the frame event and snapshot toggles are cleared only at power-up,
 when both domains are in reset, and ``smp_out_data`` keeps its last value
 while ``smp_out_valid`` is 0.
+
+RTL freeze
+----------
+
+The RTL is frozen with NTAPS = 14. Its netlist sets the outline at the
+starting utilization of 54 %:
+
+==========  ============================  ==========
+outline     width x height                area
+==========  ============================  ==========
+die         117.45 x 234.90 um            27,589 um2
+core        115.29 x 232.74 um            26,833 um2
+==========  ============================  ==========
+
+From here on an RTL change needs a reason from a report, a review or a failing
+test, and the outline stays as it is.

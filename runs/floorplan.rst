@@ -1,7 +1,10 @@
 Floorplan sizes
 ===============
 
-The outline is sized once from the first full netlist and then frozen. You
+The outline is sized from the netlist of the frozen RTL and then kept. It was
+first sized from the NTAPS 12 netlist (113.67 x 227.34 um); once NTAPS was 14
+and the RTL frozen, that outline started at 57.9 % and failed the layout
+check, so it was sized again from the frozen netlist (route-10). You
 run ``make outline`` to size it again, which rewrites ``flow/outline.mk``. The
 flow reads ``DIE_AREA`` and ``CORE_AREA`` from that file, and the layout check
 reads the same file.
@@ -17,29 +20,29 @@ counted as they are.
 ======================================  ==============
 quantity                                value
 ======================================  ==============
-netlist cells                           39,593
-flip-flops counted as SDFH              10,543
-standard-cell area with scan            7,243.2 um2
+netlist cells                           45,828
+flip-flops counted as SDFH              11,246
+standard-cell area with scan            8,201.6 um2
 SRAM area (9 x 16.72 x 42 um)           6,320.2 um2
 starting utilization                    54 %
-core area needed                        25,117 um2
+core area needed                        26,892 um2
 core margin on every side               1.08 um
-die (1:2, west edge the long one)       113.67 x 227.34 um
-core                                    111.51 x 225.18 um
-utilization of the chosen core          54.02 %
+die (1:2, west edge the long one)       117.45 x 234.90 um
+core                                    115.29 x 232.74 um
+utilization of the chosen core          54.12 %
 ======================================  ==============
 
 The die width solves (w - 2m)(2w - 2m) = A for the core area A and the margin
 m, and is then rounded to a multiple of 0.27 um, so that both the width and the
 doubled height fall on the row and site grid. The layout check holds the
 floorplan to 54 % within 1.0 point, counting cells and SRAMs over the core and
-leaving the taps aside. The first floorplan measured 54.10 %.
+leaving the taps aside. The floorplan of route-10 measured 54.21 %.
 
 SRAM columns
 ------------
 
 Five SRAMs stand in the outer column, stacked with their east edges 0.02 um
-inside the east core edge. They take 210 of the 225.18 um core height, so the
+inside the east core edge. They take 210 of the 232.74 um core height, so the
 7.6 um left at each end holds short rows. The inner column has four SRAMs with
 five equal gaps of 11.44 um, through which rows and the outer column's buses on
 M2 to M4 can pass. The columns are 8.01 um apart after snapping to the site

@@ -17,3 +17,5 @@ route-7,45524,final,50172,17.5,0.0,9.7,0,0,8589.1,59.4,6.4,fail: 76 drc markers 
 eco-1,45524,final,,30.2,0.0,12.5,0,0,,,,pass: trial with a 30 ps setup margin
 route-8,45524,cts,,25.3,0.0,10.0,,,,,,pass
 route-8,45524,final,50109,9.9,0.0,9.6,0,0,8591.8,59.4,7.0,fail: sign-off drop 5.30 % (limit 3 %) and crossings; drc clean
+route-9,45828,final,,21.1,0.0,8.7,0,0,,,,pass: sign-off drop 1.90 %, crossings, drc and power pass; outline of NTAPS 12 (57.9 % at floorplan)
+route-10,45828,final,51056,18.1,0.0,9.1,0,0,8665.4,56.3,6.6,pass: SIGNOFF PASS (setup +27.7 ps SS, hold +8.7 ps FF, drop 1.14 %)
