@@ -416,6 +416,33 @@ no reset, the frame event and snapshot toggles are cleared only at power-up,
 when both domains are in reset, and ``smp_out_data`` keeps its last value
 while ``smp_out_valid`` is 0.
 
+Power grid
+----------
+
+Every SRAM is counted at 2.5 mW, 22.5 mW for the nine, against about 13 mW
+for the logic (sign-off power of the workload, route-10). At 0.7 V the nine
+SRAMs draw about 32 mA, all of it through the east band, so the grid there
+sets the pitch. The limit of 3 % of 0.7 V is 21 mV per rail.
+
+=====  ========  ========  ===============================================
+layer  width     pitch     role
+=====  ========  ========  ===============================================
+M1/M2  0.018 um  row       follow-pin rails
+M5     0.12 um   10.8 um   ties the rails; 2.7 um over each SRAM's M4 rails
+M6     0.576 um  10.8 um   horizontal, under the 0.64 um M6 width rule
+M7     0.544 um  10.8 um   vertical
+M8/M9  1.6 um    21.6 um   main straps, block pins on M9
+=====  ========  ========  ===============================================
+
+The pitch of M6 and M7 comes from the drop that sign-off measured. With
+0.288 um M6 straps and one M7 strap every 21.6 um, at most one M7 strap
+crossed each 16.72 um SRAM column, and the drop was 5.30 % (route-8). Twice
+the M6 width and twice the M7 straps bring every SRAM under an M7 strap and
+halve the resistance of both layers, and the drop fell to 1.90 % on the first
+outline (route-9) and 1.14 % (8.0 mV) on the frozen one (route-10). These
+figures rest on the SRAMs' stated power and are estimates. The M8 and M9
+pitch was not varied.
+
 RTL freeze
 ----------
 
