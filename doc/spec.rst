@@ -419,10 +419,11 @@ while ``smp_out_valid`` is 0.
 Power grid
 ----------
 
-Every SRAM is counted at 2.5 mW, 22.5 mW for the nine, against about 13 mW
-for the logic (sign-off power of the workload, route-10). At 0.7 V the nine
-SRAMs draw about 32 mA, all of it through the east band, so the grid there
-sets the pitch. The limit of 3 % of 0.7 V is 21 mV per rail.
+Every SRAM is counted at 2.5 mW on top of its Liberty power. The sign-off
+power of the workload puts the nine SRAMs at 47.9 mW and the logic at
+13.0 mW (route-10). At 0.7 V the SRAMs draw about 68 mA, all of it through the
+east band, so the grid there sets the pitch. The limit of 3 % of 0.7 V is
+21 mV per rail.
 
 =====  ========  ========  ===============================================
 layer  width     pitch     role
