@@ -98,3 +98,8 @@ max = 8
 [[goal]]
 figure = "bench_err_latency_cycles"
 max = 6
+
+# Outline at RTL freeze: 54% starting utilization, die 117.45 x 234.90 um
+[[goal]]
+figure = "die_area_um2"
+max = 27590
