@@ -2,8 +2,7 @@
 
 SCAN_DIR := build/scan
 SCAN_PLATFORM := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
-SCAN_LIBS = $(foreach lib,$(wildcard $(SCAN_PLATFORM)/lib/NLDM/asap7sc7p5t_*_TT_nldm_2*.lib*), \
-  $(if $(findstring _SRAM_,$(lib)),,$(lib)))
+SCAN_KIT := $(SCAN_PLATFORM)/verilog/stdcell
 SCAN_MACROS := sim/fakeram_256x64.v
 SCAN_THREADS := 4
 
@@ -17,26 +16,37 @@ $(SCAN_DIR)/routed.v: build/pnr/final.def scripts/scan/write_netlist.tcl
 	  openroad -threads $(SCAN_THREADS) -exit scripts/scan/write_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
 	  || { tail -20 $(SCAN_DIR)/netlist.log; exit 1; }
 
-# Build cell models from the kit's Liberty at run time
-$(SCAN_DIR)/cells.v:
-	@mkdir -p $(SCAN_DIR)
-	@echo "scan: cell models from $(words $(SCAN_LIBS)) Liberty files"
-	yosys -q -l $(SCAN_DIR)/cells.log \
-	  -p '$(foreach lib,$(SCAN_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
+# Take the kit's cell models where they lie. Leave out dff.v, which redefines
+# three flops of the sequential file without their tables.
+SCAN_CELLS := $(wildcard $(SCAN_KIT)/asap7sc7p5t_*.v) $(SCAN_KIT)/empty.v
 
-SCAN_CHECK = scripts/scan/scan_check.sh
+# Copy them at run time for the LVT and SLVT cells. The kit's Verilog has RVT
+# cells only, and the other two libraries differ from them in name alone.
+SCAN_VTS := L SL
+SCAN_COPIES := $(foreach vt,$(SCAN_VTS),$(patsubst $(SCAN_KIT)/%.v,$(SCAN_DIR)/cells/%_$(vt).v,$(SCAN_CELLS)))
 
-scan-shift: $(SCAN_DIR)/routed.v $(SCAN_DIR)/cells.v
-	SCAN_THREADS=$(SCAN_THREADS) $(SCAN_CHECK) $(SCAN_DIR)/routed.v $(SCAN_DIR)/good \
-	  $(SCAN_DIR)/cells.v $(SCAN_MACROS)
+$(SCAN_COPIES) &: $(SCAN_CELLS)
+	@mkdir -p $(SCAN_DIR)/cells
+	@echo "scan: LVT and SLVT copies of $(words $(SCAN_CELLS)) cell model files"
+	@for vt in $(SCAN_VTS); do \
+	  for file in $(SCAN_CELLS); do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $(SCAN_DIR)/cells/$$(basename $$file .v)_$$vt.v; \
+	  done; \
+	done
+
+SCAN_MODELS = $(SCAN_CELLS) $(SCAN_COPIES) $(SCAN_MACROS)
+SCAN_CHECK = SCAN_SIM="$(SCAN_SIM)" scripts/scan/scan_check.sh
+
+scan-shift: $(SCAN_DIR)/routed.v $(SCAN_COPIES)
+	$(SCAN_CHECK) $(SCAN_DIR)/routed.v $(SCAN_DIR)/good $(SCAN_MODELS)
 
 # Break chain 3 twice in copies of the netlist, and pass only if each check
 # fails. An open SI must stop the trace, and a flop with SE held low must
 # spoil the shift, which the trace does not look at.
-scan-shift-bad: $(SCAN_DIR)/routed.v $(SCAN_DIR)/cells.v
+scan-shift-bad: $(SCAN_DIR)/routed.v $(SCAN_COPIES)
 	@mkdir -p $(SCAN_DIR)/open_si $(SCAN_DIR)/stuck_se
 	python3 scripts/scan/scan_chains.py trace --netlist $(SCAN_DIR)/routed.v \
-	  --cells $(SCAN_DIR)/cells.v $(SCAN_MACROS) --models $(SCAN_DIR)/open_si/models.v \
+	  --cells $(SCAN_MODELS) --models $(SCAN_DIR)/open_si/models.v \
 	  --report $(SCAN_DIR)/open_si/intact.json --parameters $(SCAN_DIR)/open_si/intact.svh > /dev/null
 	python3 scripts/scan/scan_chains.py break --netlist $(SCAN_DIR)/routed.v \
 	  --report $(SCAN_DIR)/open_si/intact.json --chain 3 --pin SI --value "1'b0" \
@@ -44,8 +54,12 @@ scan-shift-bad: $(SCAN_DIR)/routed.v $(SCAN_DIR)/cells.v
 	python3 scripts/scan/scan_chains.py break --netlist $(SCAN_DIR)/routed.v \
 	  --report $(SCAN_DIR)/open_si/intact.json --chain 3 --pin SE --value "1'b0" \
 	  --output $(SCAN_DIR)/stuck_se/routed.v
-	@if SCAN_THREADS=$(SCAN_THREADS) $(SCAN_CHECK) $(SCAN_DIR)/open_si/routed.v $(SCAN_DIR)/open_si \
-	  $(SCAN_DIR)/cells.v $(SCAN_MACROS); then echo "scan: FAIL, the open SI of chain 3 was not found"; exit 1; fi
-	@if SCAN_THREADS=$(SCAN_THREADS) $(SCAN_CHECK) $(SCAN_DIR)/stuck_se/routed.v $(SCAN_DIR)/stuck_se \
-	  $(SCAN_DIR)/cells.v $(SCAN_MACROS); then echo "scan: FAIL, the stuck SE of chain 3 was not found"; exit 1; fi
+	@if $(SCAN_CHECK) $(SCAN_DIR)/open_si/routed.v $(SCAN_DIR)/open_si $(SCAN_MODELS); then \
+	  echo "scan: FAIL, the open SI of chain 3 was not found"; exit 1; fi
+	@grep -qs '^trace: ERROR chain 3:' $(SCAN_DIR)/open_si/trace.log \
+	  || { echo "scan: FAIL, the open SI copy failed, but not on chain 3"; exit 1; }
+	@if $(SCAN_CHECK) $(SCAN_DIR)/stuck_se/routed.v $(SCAN_DIR)/stuck_se $(SCAN_MODELS); then \
+	  echo "scan: FAIL, the stuck SE of chain 3 was not found"; exit 1; fi
+	@grep -qs '^shift: chain 3 FAIL' $(SCAN_DIR)/stuck_se/shift.log \
+	  || { echo "scan: FAIL, the stuck SE copy failed, but not on chain 3"; exit 1; }
 	@echo "scan: PASS, both broken copies of chain 3 failed"

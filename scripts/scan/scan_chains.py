@@ -19,6 +19,7 @@ CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|\{[^}]*\}|[^\s(){}]+)?\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[^\s=]+)\s*=\s*(\\\S+\s|[^\s;]+)\s*$")
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*$")
 MODULE = re.compile(r"^\s*module\s+(\w+)")
+PORT_LIST = re.compile(r"^\s*(input|output)\s+(?:reg\s+|wire\s+)?(?:\[\d+:\d+\]\s+)?(\w+(?:\s*,\s*\w+)*)\s*[;,]?\s*$")
 
 
 def net_name(text):
@@ -79,6 +80,8 @@ class Netlist:
         return self.instances[name][1].get(pin)
 
 
+# Read pin directions from module headers, one or several names a line,
+# and skip the primitives between modules
 def read_cell_pins(paths):
     cells = {}
     current = None
@@ -88,9 +91,14 @@ def read_cell_pins(paths):
             if module:
                 current = cells.setdefault(module.group(1), {})
                 continue
-            port = re.match(r"^\s*(input|output)\s+(?:reg\s+|wire\s+)?(?:\[\d+:\d+\]\s+)?(\w+)\s*[;,]?\s*$", line)
+            if re.match(r"^\s*(endmodule|primitive)\b", line):
+                current = None
+                continue
+            port = PORT_LIST.match(line)
             if port and current is not None:
-                current[port.group(2)] = port.group(1)
+                for name in re.split(r"\s*,\s*", port.group(2).strip()):
+                    if name:
+                        current[name] = port.group(1)
     return cells
 
 
@@ -199,13 +207,13 @@ def trace(netlist):
 
 
 # Write a latch model for each clock gate, and an empty one for each
-# physical-only cell (taps, fillers, decaps), which the Liberty leaves out
+# physical-only cell (taps, fillers, decaps), that the cell models lack
 def write_missing_models(netlist, cell_pins, path):
     unconnected = {}
     for cell, pins in netlist.instances.values():
         unconnected[cell] = unconnected.get(cell, True) and not pins
     with open(path, "w") as out:
-        out.write("// Cell models missing from the Liberty\n")
+        out.write("// Cell models missing from the kit\n")
         for cell in sorted(unconnected):
             if cell in cell_pins:
                 continue

@@ -2,34 +2,39 @@
 # Scan shift check of one netlist
 
 set -o pipefail
-netlist=$1
+netlist=$(realpath -s "$1")
 folder=$2
-cells=$3
-shift 3
-macros=("$@")
-threads=${SCAN_THREADS:-4}
-here=$(dirname "$0")
+shift 2
+models=()
+for model in "$@"; do
+  models+=("$(realpath -s "$model")")
+done
+here=$(realpath "$(dirname "$0")")
 mkdir -p "$folder"
+rm -f "$folder/trace.log" "$folder/shift.log"
 start=$SECONDS
 
+if [ -z "$SCAN_SIM" ]; then
+  echo "scan: SCAN_SIM must hold the simulator's command and options"
+  exit 2
+fi
+
 # Trace the chains
-python3 "$here/scan_chains.py" trace --netlist "$netlist" --cells "$cells" "${macros[@]}" \
+python3 "$here/scan_chains.py" trace --netlist "$netlist" --cells "${models[@]}" \
   --models "$folder/models.v" --report "$folder/chains.json" \
-  --parameters "$folder/scan_chains.svh" || exit 1
+  --parameters "$folder/scan_chains.svh" | tee "$folder/trace.log" || exit 1
 
-# Build the bench. The C++ is compiled without optimisation, because the
-# shift runs for about a second and -Os on 77 MB of it takes minutes.
-echo "scan: building the shift bench in $folder"
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --x-assign unique --x-initial unique -j "$threads" --build-jobs "$threads" \
-  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-  --top-module scan_tb -Mdir "$folder/obj" -o scan_tb -I"$folder" \
-  "$cells" "$folder/models.v" "${macros[@]}" "$netlist" "$here/scan_tb.sv" \
-  > "$folder/build.log" 2>&1 || { tail -20 "$folder/build.log"; exit 1; }
-echo "scan: bench built after $((SECONDS - start)) s"
-
-# Shift from a random start state
-"$folder/obj/scan_tb" +verilator+rand+reset+2 +verilator+seed+7 2>&1 | tee "$folder/shift.log"
+# Shift from an unknown start in four states. The simulator runs inside the
+# folder, because the testbench includes the chain parameters from there.
+echo "scan: shifting $netlist in $folder"
+(cd "$folder" && $SCAN_SIM "${models[@]}" models.v "$netlist" "$here/scan_tb.sv") 2>&1 \
+  | tee "$folder/shift.log"
 status=$?
+
+# Fail a run that ends without a verdict
+if [ $status -eq 0 ] && ! grep -q '^shift: PASS' "$folder/shift.log"; then
+  echo "scan: no verdict in $folder/shift.log"
+  status=1
+fi
 echo "scan: $netlist finished after $((SECONDS - start)) s with status $status"
 exit $status

@@ -61,7 +61,9 @@ module scan_tb;
 
   bit pattern [CHAINS][CYCLES];
   int errors [CHAINS];
+  int unknown [CHAINS];
   int first_error [CHAINS];
+  int first_known [CHAINS];
   int unsigned state;
 
   // Fill every chain's pattern from its own xorshift seed
@@ -75,22 +77,29 @@ module scan_tb;
         pattern[chain][cycle] = state[0];
       end
       errors[chain] = 0;
+      unknown[chain] = 0;
       first_error[chain] = -1;
+      first_known[chain] = -1;
     end
   end
 
-  // Sample each scan_out and drive the next bit at its own clock's falling edge
+  // Sample each scan_out and drive the next bit at its own clock's falling edge.
+  // Every flop starts unknown and a chain is flushed after LENGTH cycles, so
+  // comparison starts there and an unknown bit counts as wrong.
   for (genvar chain = 0; chain < CHAINS; chain++) begin : g_chain
     initial begin
       bit expected;
       for (int cycle = 0; cycle < CYCLES; cycle++) begin
         if (chain == CHAINS - 1) @(negedge HCLK);
         else @(negedge clk_rd);
+        if (first_known[chain] < 0 && !$isunknown(scan_out[chain]))
+          first_known[chain] = cycle;
         if (cycle >= LENGTH[chain]) begin
           expected = pattern[chain][cycle - LENGTH[chain]] ^ INVERTED[chain];
           if (scan_out[chain] !== expected) begin
             if (errors[chain] == 0) first_error[chain] = cycle;
             errors[chain]++;
+            if ($isunknown(scan_out[chain])) unknown[chain]++;
           end
         end
         scan_in[chain] = pattern[chain][cycle];
@@ -100,7 +109,8 @@ module scan_tb;
 
   // Report progress, then one line a chain
   initial begin
-    int failed = 0;
+    int failed;
+    failed = 0;
     $display("shift: %0d chains, %0d cycles at %0.1f ns", CHAINS, CYCLES, PERIOD_NS);
     for (int quarter = 1; quarter <= 4; quarter++) begin
       #(PERIOD_NS * CYCLES / 4);
@@ -111,13 +121,13 @@ module scan_tb;
       string polarity;
       polarity = INVERTED[chain] ? "inverted" : "true";
       if (errors[chain] == 0)
-        $display("shift: chain %0d PASS, length %0d, %s, %0d bits compared", chain, LENGTH[chain],
-                 polarity, CYCLES - LENGTH[chain]);
+        $display("shift: chain %0d PASS, length %0d, %s, known from cycle %0d, %0d bits compared",
+                 chain, LENGTH[chain], polarity, first_known[chain], CYCLES - LENGTH[chain]);
       else begin
         failed++;
-        $display("shift: chain %0d FAIL, length %0d, %s, %0d of %0d bits wrong, first at cycle %0d",
+        $display("shift: chain %0d FAIL, length %0d, %s, %0d of %0d bits wrong (%0d unknown), first at cycle %0d",
                  chain, LENGTH[chain], polarity, errors[chain], CYCLES - LENGTH[chain],
-                 first_error[chain]);
+                 unknown[chain], first_error[chain]);
       end
     end
     if (failed != 0)
