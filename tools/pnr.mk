@@ -132,9 +132,15 @@ spef: build/pnr/final.def
 	mkdir -p $(HANDOFF_DIR)
 	cp $(PNR_FINAL)/6_final.spef $(HANDOFF_DIR)/itic.spef
 
-sdc: build/pnr/final.def
+sdc: $(HANDOFF_DIR)/itic_func.sdc $(HANDOFF_DIR)/itic_shift.sdc
+
+# Hand over each mode's constraints as committed, the ones that sign-off reads.
+# The flow writes the functional mode alone, with the slow library named in
+# set_driving_cell and the reference pins picked at the clock tree stage.
+# Note that both files source the sign-off helper from /opt/signoff.
+$(HANDOFF_DIR)/itic_%.sdc: constraints/%.sdc
 	mkdir -p $(HANDOFF_DIR)
-	cp $(PNR_FINAL)/6_final.sdc $(HANDOFF_DIR)/itic.sdc
+	cp $< $@
 
 pnr-clean:
 	rm -rf $(PNR_DIR)/results $(PNR_DIR)/logs $(PNR_DIR)/reports $(PNR_DIR)/objects
