@@ -41,7 +41,8 @@ ci-early:
 
 # Whole sign-off from a clean checkout, then the project's own checks. Each
 # check runs even when one before it fails, and the target fails if any did.
-OWN_CHECKS := model-loop xcheck check-layout check-layout-bad slvt-share clocks scan-shift scan-shift-bad
+OWN_CHECKS := model-loop xcheck check-layout check-layout-bad slvt-share clocks scan-shift scan-shift-bad \
+  check-views check-views-bad
 
 signoff: layout handoff
 	@status=0; \
