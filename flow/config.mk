@@ -46,6 +46,8 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Scan enable tree, built ahead of repair and kept out of it
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_tree.tcl
 export NUM_CORES = 8
 
 # Clock tree

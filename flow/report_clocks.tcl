@@ -105,6 +105,7 @@ foreach port {clk_rd HCLK} {
 # Walk the scan enable tree from its port to the SE pins
 proc enable_tree {net depth} {
   upvar #0 enable_cells cells enable_pins pins enable_depth deepest enable_fanout widest
+  lappend ::enable_nets [$net getName]
   set fanout 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -126,6 +127,24 @@ set ::enable_cells 0
 set ::enable_pins 0
 set ::enable_depth 0
 set ::enable_fanout 0
+set ::enable_nets {}
 enable_tree [[[ord::get_db_block] findBTerm scan_en] getNet] 0
 puts "clocks: scan_en tree of $::enable_cells buffers and inverters, $::enable_depth levels,\
   fanout at most $::enable_fanout, $::enable_pins pins"
+
+# Time the tree. The constraints hold scan_en at 0, which leaves it with no
+# slew, so the case is lifted here and put back after.
+unset_case_analysis [get_ports scan_en]
+set enable_slew 0.0
+set enable_arrivals {}
+foreach name $::enable_nets {
+  foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+    set enable_slew [expr {max($enable_slew, [get_property $pin slew_max])}]
+    if {![regexp {^(BUF|INV)} [get_property [$pin instance] ref_name]]} {
+      lappend enable_arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
+puts [format "clocks: scan_en worst slew %.1f ps, insertion delay %.1f to %.1f ps, worst corner" \
+  $enable_slew [tcl::mathfunc::min {*}$enable_arrivals] [tcl::mathfunc::max {*}$enable_arrivals]]
