@@ -22,7 +22,8 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=gaps", "+test=edges", "+test=impulse",
                  "+test=runcycle", "+test=roles", "+test=histmax", "+test=rdreset",
-                 "+test=reconfig", "+test=ahb", "+test=fabreset", "+test=rdreset_sweep"]
+                 "+test=reconfig", "+test=ahb", "+test=fabreset", "+test=rdreset_sweep",
+                 "+test=runpair", "+test=abort"]
   },
   "spec": "doc/spec.rst",
   "model": "model/itic_model.py",

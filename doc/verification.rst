@@ -95,11 +95,26 @@ reconfig       DEC_LAG 100; RUN = 0 in the background early in frame 3, a FRAME_
                4 reads both sides
 =============  =======================================================================  =======
 
+Neighbour buffer reads
+----------------------
+
+Every run also watches the pins of the nine SRAMs at their ``itic_sram``
+instances (``dut.u_nbuf.g_set[s].g_bank[b].u_sram``). For each set it keeps
+the word that the last capture write reached, a word being 256 x bank +
+address. A read of a set beyond that word fails the run, and so does a read
+with an unknown address or write enable, because reads must never reach a word
+past the last captured one (:doc:`spec`, Frame end). A set that has not been
+captured since power-up has no captured word, so any read of it fails too. The
+pins all come from flip-flops and the banks take them at the rising edge of
+clk_rd, so the monitor samples them at the falling edge. Each run prints the
+number of reads it checked.
+
 Directed runs
 -------------
 
-The ``ahb``, ``fabreset`` and ``rdreset_sweep`` runs drive random groups and
-check every output against its input where no side is enabled. The testbench
+The ``ahb``, ``fabreset``, ``rdreset_sweep``, ``runpair`` and ``abort`` runs
+drive random groups and check every output against its input where no side is
+enabled or the taps in use are known to be 0. The testbench
 releases ``HRESETn`` 0.1 ns after an HCLK rising edge, as a flip-flop on HCLK
 would. Among others, the ``fabreset`` run makes the timing checks below.
 
@@ -122,3 +137,95 @@ bypass, read        With ``test_mode`` = 1, read resets of 1 to 3 cycles drop
                     only the groups of the reset cycles, and the group of the
                     first cycle after ``rst_rd_n`` rises is passed through.
 ==================  ==============================================================
+
+RUN pairs against a sync
+------------------------
+
+The ``runpair`` run writes CTRL = 0 and then CTRL with RUN = 1 in two
+back-to-back transfers, and sends a sector sync 0 to 35 clk_rd cycles after
+the transfers start. This covers every outcome of the race between the pair
+and the sync. The sweep is made with the second write at 0x7, 0x3 and 0x5, and
+once more with CTRL = 0 alone. HCLK is exactly four clk_rd periods in the
+testbench, so the sync moves in whole clk_rd cycles and the phase within a
+cycle stays fixed.
+
+Only set 0 is captured, once at the start of the run, so that each role entry
+shows its own stale flags in a snapshot:
+
+=====  ==========  ==========  ========  ========
+entry  upper side  lower side  UP_STALE  LO_STALE
+=====  ==========  ==========  ========  ========
+0      set 0       set 1       0         1
+1      set 1       set 0       1         0
+2      set 0       off         0         0
+=====  ==========  ==========  ========  ========
+
+Each trial first writes CTRL = 0 and CTRL = 0x3 and runs a frame with errors
+on entry 0, so that the upper taps are not 0 and the read domain is armed on
+entry 1. The frames of the pair and after it get no errors, so the taps can
+change only through TAP_CLEAR. The response to the second write, EVENTS and a
+snapshot after the pair frame tell the outcome, and the outcome gives the entry
+of the next frame:
+
+=====================  =================================  ============  ============
+outcome                seen as                            next entry    next entry
+                                                          (restart)     (no restart)
+=====================  =================================  ============  ============
+RUN = 1 refused        ERROR, and the run writes the      0             2
+                       value again once ACTIVE reads 0
+no frame               EVENTS unchanged                   0             1
+frame on the new copy  the pair frame shows entry 0       1             none
+frame on entry 1       the pair frame shows entry 1       0             2
+=====================  =================================  ============  ============
+
+After the pair frame the upper taps must read 0 with TAP_CLEAR and as before
+without it. A sweep with ROLE_RESTART must produce a frame on entry 1 with RUN
+= 1 accepted, which is the race itself, and every sweep must reach both a
+refusal and a trial without a frame, or the run fails. Entry 2 reads set 0, so
+the arm at the end of a frame on entry 1 starts a prefetch just before the
+copy is dropped and taken again. With CTRL = 0 alone, a second sync is sent
+once ACTIVE reads 0, and it must start no frame.
+
+Abort
+-----
+
+The ``abort`` run ends frames with ABORT while groups keep arriving, with the
+reset role table and FRAME_LEN 256. After each abort it reads CTRL back as
+0x8, checks that CTRL = 0x9 and 0xF are refused and leave it unchanged, writes
+RUN = 1 and runs the next frame to its normal end. Groups that reach the ports
+from 5 clk_rd cycles after the ABORT write must pass unchanged. The stale flags
+of the next frame show whether the aborted capture left its set incomplete.
+
+=======================  ======================================  ======================================
+phase                    stimulus                                expected
+=======================  ======================================  ======================================
+mid-frame                decisions stop at group 64, ABORT at    ACTIVE reads 0 within the bound;
+                         group 128                               EVENTS counts the end; the next frame
+                                                                 reads set 2 with UP_STALE
+armed                    ABORT with no frame active, then a      ACTIVE reads 1 just after the write
+                         sync                                    and 0 later; no frame starts;
+                                                                 SYNC_MISSED; after RUN = 1 the frame
+                                                                 runs on the entry that was armed
+drain, capture complete  ABORT 24 cycles after the last group    the next frame reads the captured set
+                                                                 with the upper side enabled
+drain, capture open      DEC_LAG 200, ABORT 20 cycles after the  CTRL = 0x9 refused while ACTIVE is 1;
+                         last group                              ACTIVE reads 0 within the bound; the
+                                                                 set stays incomplete
+stalled capture          decisions stop at group 100, and        ACTIVE reads 0 within the bound; the
+                         ACTIVE is still 1 150 cycles after the  set stays incomplete
+                         last group
+sync sweep               a sync 0 to 15 clk_rd cycles after the  ACTIVE reads 0 within the bound, and
+                         ABORT write starts                      the LAGS write after the poll is
+                                                                 accepted
+=======================  ======================================  ======================================
+
+Before the sync sweep, with RUN = 1 and no frame active, CTRL = 0x7, 0x3 and
+0x5 must be refused.
+
+The bound is 100 ns from the end of the ABORT write to the end of the first
+STATUS read that shows ACTIVE = 0. ABORT reaches the read domain within 3
+clk_rd cycles of the HCLK edge that writes it, the drain and the frame end
+take 71 cycles more, the synchronized ACTIVE follows within two HCLK cycles
+(8 ns), and one poll takes 8 ns, which comes to about 90 ns. A frame that is
+still active 2 us after the write fails the run, and the rest of the run is
+skipped.

@@ -139,10 +139,10 @@ module itic_tb;
   // report a mismatch
   function automatic void mismatch(string text);
     errors++;
-    if (errors <= 12)
+    if (errors <= 12 || verbose)
       $display("MISMATCH at %0.1f ns: %s", $realtime, text);
     else if (errors == 13)
-      $display("MISMATCH further mismatches are counted, not printed");
+      $display("MISMATCH further mismatches are counted, not printed (+verbose prints them)");
   endfunction
 
   // report a check that could not be made
@@ -434,6 +434,10 @@ module itic_tb;
   bit   reset_bypass = 1'b0;
   int   directed_since = 0;
   logic [2:0] recent_reset = '0;
+  bit   hold_decisions = 1'b0;
+  real  pass_after_ns = 1.0e30;
+  int   groups_driven = 0;
+  real  sync_ns = 0.0;
 
   // measured figures
   typedef struct { int cycle; int position; logic [31:0] smp; } entry_t;
@@ -486,8 +490,10 @@ module itic_tb;
 
       // decisions and errors of directed runs
       if (!case_mode) begin
-        c.dv = directed_check;
+        c.dv = directed_check && !hold_decisions;
         c.dec = 4'($urandom);
+        if (c.v && $realtime >= pass_after_ns)
+          c.pass = 1'b1;
         back = (rd_cycle - LATENCY) & 63;
         if (random_errors) begin
           c.ev = 1'b1;
@@ -508,6 +514,10 @@ module itic_tb;
       dec_in_data = (free_x && !c.dv) ? 'x : c.dec;
       if (driver_reset)
         rst_rd_n = !c.rst;
+      if (c.v)
+        groups_driven++;
+      if (c.v && c.s)
+        sync_ns = $realtime;
 
       // keep the directed history
       slot = rd_cycle & 63;
@@ -625,6 +635,47 @@ module itic_tb;
   always @(negedge HCLK)
     if (x_armed && HRESETn === 1'b1 && $isunknown({HREADYOUT, HRESP}))
       mismatch($sformatf("HREADYOUT %b HRESP %b unknown", HREADYOUT, HRESP));
+
+  // ------------------------------------------------------------------
+  // neighbour buffer reads against the last captured word
+
+  wire [8:0] bank_ce;
+  wire [8:0] bank_we;
+  wire [7:0] bank_addr [9];
+  int        set_last_word [3] = '{-1, -1, -1};
+  int        bank_reads = 0;
+  int        bank_faults = 0;
+
+  for (genvar s = 0; s < 3; s++) begin : g_set_pins
+    for (genvar b = 0; b < 3; b++) begin : g_bank_pins
+      assign bank_ce[3*s+b] = dut.u_nbuf.g_set[s].g_bank[b].u_sram.ce;
+      assign bank_we[3*s+b] = dut.u_nbuf.g_set[s].g_bank[b].u_sram.we;
+      assign bank_addr[3*s+b] = dut.u_nbuf.g_set[s].g_bank[b].u_sram.addr;
+    end
+  end
+
+  // Every bank pin comes from a flip-flop and is taken at the rising edge,
+  // so the falling edge sees what the bank will take.
+  always @(negedge clk_rd) begin
+    int set_index;
+    int word;
+    for (int k = 0; k < 9; k++) begin
+      if (bank_ce[k] !== 1'b1)
+        continue;
+      set_index = k / 3;
+      word = 256 * (k % 3) + int'(bank_addr[k]);
+      if (bank_we[k] === 1'b1) begin
+        set_last_word[set_index] = word;
+        continue;
+      end
+      bank_reads++;
+      if (bank_we[k] !== 1'b0 || $isunknown(bank_addr[k]) || word > set_last_word[set_index]) begin
+        bank_faults++;
+        mismatch($sformatf("read cycle %0d: set %0d bank %0d address %h (we %b) reads word %0d, past the last word captured into the set (%0d)",
+                           rd_cycle, set_index, k % 3, bank_addr[k], bank_we[k], word, set_last_word[set_index]));
+      end
+    end
+  end
 
   // ------------------------------------------------------------------
   // fabric commands of case files
@@ -1727,6 +1778,604 @@ module itic_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // shared by runpair and abort
+
+  // push valid groups without a sync
+  task automatic push_traffic(input int groups);
+    cycle_t c;
+    for (int i = 0; i < groups; i++) begin
+      c = idle_cycle();
+      c.v = 1'b1;
+      c.smp = $urandom;
+      c.pass = 1'b1;
+      push_cycle(c);
+    end
+  endtask
+
+  task automatic wait_groups(input int count);
+    while (groups_driven < count)
+      @(posedge clk_rd);
+  endtask
+
+  // request a snapshot and read the upper taps and both state words
+  task automatic take_snapshot(input string what, output logic [31:0] taps [16],
+                               output logic [31:0] up_state, output logic [31:0] lo_state);
+    logic [31:0] status;
+    expect_write(A_SNAP, 32'h1, {what, " SNAP"});
+    poll_status(ST_SNAP_BUSY, 1'b0, 64, {what, " snapshot"}, status);
+    if (status[ST_SNAP_VALID] !== 1'b1)
+      mismatch($sformatf("%s: snapshot ended with STATUS %08h, expected SNAP_VALID", what, status));
+    for (int j = 0; j < 16; j++)
+      ahb_read(A_UP_TAP0 + 12'(4 * j), taps[j]);
+    ahb_read(A_UP_STATE, up_state);
+    ahb_read(A_LO_STATE, lo_state);
+  endtask
+
+  // compare the stale flags and SYNC_MISSED of a snapshot
+  task automatic expect_state(input string what, input bit up_stale, input bit lo_stale,
+                              input bit sync_missed = 1'b0);
+    logic [31:0] taps [16];
+    logic [31:0] up_state;
+    logic [31:0] lo_state;
+    take_snapshot(what, taps, up_state, lo_state);
+    if (up_state[18:17] !== {sync_missed, up_stale} || lo_state[18:17] !== {sync_missed, lo_stale})
+      mismatch($sformatf("%s: UP_STATE %08h LO_STATE %08h, expected UP_STALE %b LO_STALE %b SYNC_MISSED %b",
+                         what, up_state, lo_state, up_stale, lo_stale, sync_missed));
+    else
+      compares++;
+  endtask
+
+  // ------------------------------------------------------------------
+  // run runpair: RUN 0 and RUN 1 written back to back against a sync
+
+  localparam int PAIR_LEN = 48;
+  localparam int PAIR_LEADS = 36;
+
+  int pair_started = 0;
+
+  // The role table of this run gives each entry its own pair of stale flags.
+  function automatic int stale_entry(logic [31:0] up_state, logic [31:0] lo_state);
+    case ({up_state[17], lo_state[17]})
+      2'b01: return 0;
+      2'b10: return 1;
+      2'b00: return 2;
+      default: return -1;
+    endcase
+  endfunction
+
+  // Check that every frame started has ended, and follow EVENTS after a
+  // mismatch so that one lost frame does not fail every later trial.
+  task automatic pair_events(input string what);
+    logic [31:0] events;
+    ahb_read(A_EVENTS, events);
+    if (events !== {16'(pair_started), 16'(pair_started)}) begin
+      mismatch($sformatf("%s: EVENTS %08h, expected %0d frames started and ended", what, events, pair_started));
+      pair_started = int'(events[15:0]);
+    end else
+      compares++;
+  endtask
+
+  task automatic pair_trial(input logic [31:0] value, input int lead, output int outcome);
+    logic [31:0] status;
+    logic [31:0] events;
+    logic [31:0] adapted [16];
+    logic [31:0] latest [16];
+    logic [31:0] up_state;
+    logic [31:0] lo_state;
+    bit          restart;
+    bit          clear;
+    bit          refused;
+    bit          taps_set;
+    bit          taps_ok;
+    int          started;
+    int          frame_entry;
+    int          expected;
+    real         sync_after_ns;
+    int          errors_before;
+    string       what;
+    string       outcome_text [4];
+
+    outcome_text = '{"RUN 1 refused", "no frame", "frame on the new copy", "frame on entry 1"};
+    restart = value[1];
+    clear = value[2];
+    what = $sformatf("CTRL %0h lead %0d", value, lead);
+    errors_before = errors;
+
+    // arm entry 1 with adapted upper taps
+    expect_write(A_CTRL, 32'h0, {what, " RUN 0 before the trial"});
+    rd_wait(16);
+    expect_write(A_CTRL, 32'h3, {what, " RUN 1 with ROLE_RESTART"});
+    rd_wait(32);
+    run_frame(PAIR_LEN, 1'b0, 1'b1, {what, " adapting frame"});
+    pair_started++;
+    take_snapshot({what, " after the adapting frame"}, adapted, up_state, lo_state);
+    if (stale_entry(up_state, lo_state) != 0)
+      mismatch($sformatf("%s: adapting frame shows UP_STATE %08h LO_STATE %08h, expected entry 0",
+                         what, up_state, lo_state));
+    taps_set = 1'b0;
+    for (int j = 0; j < 16; j++)
+      if (adapted[j] != 0)
+        taps_set = 1'b1;
+    if (!taps_set)
+      problem($sformatf("%s: every upper tap is 0 after the adapting frame, so TAP_CLEAR cannot be seen", what));
+
+    // write the pair while the sync follows lead cycles later
+    @(negedge HCLK);
+    fork
+      begin
+        push_idle(lead);
+        push_frame(PAIR_LEN, clear, 1'b0);
+      end
+    join_none
+    set_xfer(0, 1'b1, A_CTRL, 32'h0);
+    set_xfer(1, 1'b1, A_CTRL, value);
+    ahb_exec(2);
+    void'(write_ok(0, {what, " RUN 0 of the pair"}));
+    refused = xf[1].error;
+    if (xf[1].broken || xf[1].waits != 1)
+      mismatch($sformatf("%s: RUN 1 of the pair gave %s", what, response_text(1)));
+
+    // The last accepted CTRL write must take effect, so RUN 1 is written
+    // again if the pair's own was refused.
+    wait_stream_drained();
+    sync_after_ns = sync_ns - xf[0].end_ns;
+    poll_status(ST_ACTIVE, 1'b0, 400, {what, " end of the pair frame"}, status);
+    settle_events();
+    if (refused)
+      expect_write(A_CTRL, value, {what, " RUN 1 again after the refusal"});
+    rd_wait(32);
+
+    // count the frames that the sync started
+    ahb_read(A_EVENTS, events);
+    started = int'(events[15:0]) - pair_started;
+    if (started < 0 || started > 1 || events[31:16] !== events[15:0]) begin
+      mismatch($sformatf("%s: EVENTS %08h after the pair, expected %0d or %0d frames started and all ended",
+                         what, events, pair_started, pair_started + 1));
+      started = 0;
+    end
+    pair_started = int'(events[15:0]);
+
+    // check the taps against TAP_CLEAR
+    take_snapshot({what, " after the pair"}, latest, up_state, lo_state);
+    taps_ok = 1'b1;
+    for (int j = 0; j < 16; j++)
+      if (latest[j] !== (clear ? 32'h0 : adapted[j]))
+        taps_ok = 1'b0;
+    if (!taps_ok)
+      mismatch($sformatf("%s: UP_TAP0..2 %08h %08h %08h after the pair, were %08h %08h %08h, TAP_CLEAR %b",
+                         what, latest[0], latest[1], latest[2], adapted[0], adapted[1], adapted[2], clear));
+    else
+      compares++;
+
+    // work out the entry of the next frame
+    frame_entry = (started == 1) ? stale_entry(up_state, lo_state) : -1;
+    expected = -1;
+    if (refused) begin
+      outcome = 0;
+      expected = restart ? 0 : 2;
+      if (started != 1)
+        mismatch($sformatf("%s: RUN 1 refused although no frame started", what));
+    end else if (started == 0) begin
+      outcome = 1;
+      expected = restart ? 0 : 1;
+    end else if (restart && frame_entry == 0) begin
+      outcome = 2;
+      expected = 1;
+    end else if (frame_entry == 1) begin
+      outcome = 3;
+      expected = restart ? 0 : 2;
+    end else begin
+      outcome = 1;
+      mismatch($sformatf("%s: the pair frame shows UP_STATE %08h LO_STATE %08h, expected entry 0 or 1",
+                         what, up_state, lo_state));
+    end
+
+    // check the next frame's entry
+    run_frame(PAIR_LEN, clear, 1'b0, {what, " next frame"});
+    pair_started++;
+    take_snapshot({what, " next frame"}, latest, up_state, lo_state);
+    if (expected >= 0 && stale_entry(up_state, lo_state) != expected)
+      mismatch($sformatf("%s: next frame shows UP_STATE %08h LO_STATE %08h (entry %0d), expected entry %0d",
+                         what, up_state, lo_state, stale_entry(up_state, lo_state), expected));
+    else
+      compares++;
+    pair_events({what, " after the next frame"});
+    $display("itic_tb: runpair %s: sync %0.2f ns after RUN 0 ended, %s, %0d mismatches",
+             what, sync_after_ns, outcome_text[outcome], errors - errors_before);
+  endtask
+
+  // RUN 0 written alone against a sync: once a frame that started has ended,
+  // no later sync may start another.
+  task automatic stop_trial(input int lead, output int outcome);
+    logic [31:0] status;
+    logic [31:0] events;
+    int          started;
+    int          errors_before;
+    string       what;
+
+    what = $sformatf("RUN 0 alone, lead %0d", lead);
+    errors_before = errors;
+    expect_write(A_CTRL, 32'h0, {what, ": RUN 0 before the trial"});
+    rd_wait(16);
+    expect_write(A_CTRL, 32'h3, {what, ": RUN 1 with ROLE_RESTART"});
+    rd_wait(32);
+
+    @(negedge HCLK);
+    fork
+      begin
+        push_idle(lead);
+        push_frame(PAIR_LEN, 1'b0, 1'b0);
+      end
+    join_none
+    expect_write(A_CTRL, 32'h0, {what, ": RUN 0"});
+    wait_stream_drained();
+    poll_status(ST_ACTIVE, 1'b0, 400, {what, ": end of the frame"}, status);
+    settle_events();
+    ahb_read(A_EVENTS, events);
+    started = int'(events[15:0]) - pair_started;
+    if (started < 0 || started > 1 || events[31:16] !== events[15:0]) begin
+      mismatch($sformatf("%s: EVENTS %08h, expected %0d or %0d frames started and all ended",
+                         what, events, pair_started, pair_started + 1));
+      started = 0;
+    end
+    pair_started = int'(events[15:0]);
+    outcome = started;
+
+    // send a second sync with RUN still 0
+    rd_wait(16);
+    push_frame(PAIR_LEN, 1'b1, 1'b0);
+    wait_stream_drained();
+    rd_wait(16);
+    expect_read(A_STATUS, 32'h0, {what, ": ACTIVE after a second sync"}, 32'h1);
+    settle_events();
+    pair_events({what, ": after a second sync"});
+    $display("itic_tb: runpair %s: %s, %0d mismatches", what, started ? "one frame" : "no frame",
+             errors - errors_before);
+  endtask
+
+  task automatic run_runpair();
+    logic [31:0] values [3];
+    int          counts [3][4];
+    int          outcome;
+
+    watchdog_ns = 2000000.0;
+    bring_up(1'b1);
+    start_directed();
+    expect_write(A_FRAME_LEN, 32'(PAIR_LEN), "FRAME_LEN");
+    expect_write(A_GAINS, 32'h0F0F_0F00, "GAINS");
+
+    // capture set 0 once
+    expect_write(A_ROLE_LEN, 32'd1, "ROLE_LEN for the capture");
+    expect_write(A_ROLE0, role_word(0, 1, 0, 0, 0, 1), "ROLE0 for the capture");
+    expect_write(A_CTRL, 32'h1, "RUN 1 for the capture");
+    rd_wait(32);
+    run_frame(PAIR_LEN, 1'b1, 1'b0, "capture frame");
+    pair_started++;
+
+    // Only set 0 is complete, so the stale flags tell the entries apart. Entry
+    // 2 reads set 0, so that the arm at the end of a frame on entry 1 starts a
+    // prefetch just before the copy is dropped and taken again.
+    expect_write(A_CTRL, 32'h0, "RUN 0 after the capture");
+    rd_wait(16);
+    expect_write(A_ROLE0, role_word(0, 1, 2, 1, 1, 0), "ROLE0");
+    expect_write(A_ROLE0 + 12'h4, role_word(1, 0, 2, 1, 1, 0), "ROLE1");
+    expect_write(A_ROLE0 + 12'h8, role_word(0, 1, 2, 1, 0, 0), "ROLE2");
+    expect_write(A_ROLE_LEN, 32'd3, "ROLE_LEN");
+
+    // sweep the sync across the pair for each RUN 1 value
+    values = '{32'h7, 32'h3, 32'h5};
+    foreach (values[v]) begin
+      $display("itic_tb: runpair RUN 0 then CTRL %0h, sync swept over %0d read cycles", values[v], PAIR_LEADS);
+      for (int k = 0; k < 4; k++)
+        counts[v][k] = 0;
+      for (int lead = 0; lead < PAIR_LEADS; lead++) begin
+        pair_trial(values[v], lead, outcome);
+        counts[v][outcome]++;
+      end
+      $display("itic_tb: runpair CTRL %0h: %0d refused, %0d without a frame, %0d with a frame on the new copy, %0d with a frame on entry 1",
+               values[v], counts[v][0], counts[v][1], counts[v][2], counts[v][3]);
+      if (values[v][1] && counts[v][3] == 0)
+        problem($sformatf("CTRL %0h: no trial started a frame on the old copy with RUN 1 accepted", values[v]));
+      if (counts[v][0] == 0 || counts[v][1] == 0)
+        problem($sformatf("CTRL %0h: the sweep did not reach both ends of the race", values[v]));
+    end
+
+    // sweep RUN 0 alone, then send another sync
+    $display("itic_tb: runpair RUN 0 alone, sync swept over %0d read cycles", PAIR_LEADS);
+    for (int k = 0; k < 4; k++)
+      counts[0][k] = 0;
+    for (int lead = 0; lead < PAIR_LEADS; lead++) begin
+      stop_trial(lead, outcome);
+      counts[0][outcome]++;
+    end
+    $display("itic_tb: runpair RUN 0 alone: %0d without a frame, %0d with a frame", counts[0][0], counts[0][1]);
+    if (counts[0][0] == 0 || counts[0][1] == 0)
+      problem("RUN 0 alone: the sweep did not reach both ends of the race");
+    expect_write(A_CTRL, 32'h0, "RUN 0 at the end");
+  endtask
+
+  // ------------------------------------------------------------------
+  // run abort: frames ended by ABORT in mid-traffic
+
+  localparam int ABORT_LEN = 256;
+  // ABORT takes up to 3 read cycles to cross, the drain 71 more and ACTIVE
+  // 2 HCLK cycles to come back; one poll of STATUS is 8 ns.
+  localparam real ABORT_BOUND_NS = 100.0;
+  localparam real ABORT_GIVE_UP_NS = 2000.0;
+
+  // write ABORT, then poll until ACTIVE is 0 and time it
+  task automatic abort_frame(input string what, input bit try_run, output bit fell);
+    logic [31:0] status;
+    real         written_ns;
+    real         waited_ns;
+
+    expect_write(A_CTRL, 32'h8, {what, ": ABORT"});
+    written_ns = xf[0].end_ns;
+    pass_after_ns = written_ns + 5.0 * period_ns;
+    if (try_run)
+      expect_unchanged(A_CTRL, 32'h9, 32'h8, {what, ": ABORT with RUN 1 while ACTIVE"});
+    read_status(status);
+    while (status[ST_ACTIVE] !== 1'b0 && xf[0].end_ns - written_ns < ABORT_GIVE_UP_NS)
+      read_status(status);
+    waited_ns = xf[0].end_ns - written_ns;
+    fell = status[ST_ACTIVE] === 1'b0;
+    if (!fell)
+      mismatch($sformatf("%s: ACTIVE still 1 %0.1f ns after ABORT was written (STATUS %08h)",
+                         what, waited_ns, status));
+    else if (waited_ns > ABORT_BOUND_NS)
+      mismatch($sformatf("%s: ACTIVE read 0 only %0.1f ns after ABORT was written, bound %0.0f ns",
+                         what, waited_ns, ABORT_BOUND_NS));
+    else
+      compares++;
+    $display("itic_tb: abort %s: ACTIVE read %b %0.1f ns after ABORT", what, status[ST_ACTIVE], waited_ns);
+  endtask
+
+  // read back ABORT, refuse it with RUN 1, then restart
+  task automatic abort_restart(input string what);
+    expect_read(A_CTRL, 32'h8, {what, ": CTRL after the abort"});
+    expect_unchanged(A_CTRL, 32'h9, 32'h8, {what, ": ABORT with RUN 1"});
+    expect_unchanged(A_CTRL, 32'hF, 32'h8, {what, ": ABORT with RUN 1, ROLE_RESTART and TAP_CLEAR"});
+    hold_decisions = 1'b0;
+    expect_write(A_CTRL, 32'h1, {what, ": RUN 1 after the abort"});
+  endtask
+
+  task automatic abort_events(input string what);
+    settle_events();
+    expect_events(expected_started, expected_ended, what);
+  endtask
+
+  localparam int ABORT_LEADS = 16;
+
+  int aborted = 0;
+
+  // A frame may start a few cycles before the read domain sees ABORT, and the
+  // configuration write after the poll must still be accepted.
+  task automatic abort_sync_trial(input int lead, output bit fell);
+    logic [31:0] events;
+    int          started;
+    string       what;
+
+    what = $sformatf("sync lead %0d", lead);
+    @(negedge HCLK);
+    fork
+      begin
+        push_idle(lead);
+        push_frame(64, 1'b0, 1'b0);
+        push_traffic(64);
+      end
+    join_none
+    abort_frame(what, 1'b0, fell);
+    if (!fell)
+      return;
+    expect_write(A_LAGS, 32'h0, {what, ": LAGS once ACTIVE read 0"});
+    wait_stream_drained();
+    pass_after_ns = 1.0e30;
+    settle_events();
+    ahb_read(A_EVENTS, events);
+    started = int'(events[15:0]) - expected_started;
+    if (started < 0 || started > 1 || events[31:16] !== events[15:0]) begin
+      mismatch($sformatf("%s: EVENTS %08h, expected %0d or %0d frames started and all ended",
+                         what, events, expected_started, expected_started + 1));
+      started = 0;
+    end
+    expected_started += started;
+    expected_ended = expected_started;
+    aborted += started;
+    expect_write(A_CTRL, 32'h1, {what, ": RUN 1 after the abort"});
+    rd_wait(32);
+  endtask
+
+  task automatic run_abort();
+    int start;
+    bit fell;
+
+    watchdog_ns = 1000000.0;
+    bring_up(1'b1);
+    start_directed();
+    expect_write(A_FRAME_LEN, 32'(ABORT_LEN), "FRAME_LEN");
+    expect_write(A_GAINS, 32'h0F0F_0F00, "GAINS");
+    expect_write(A_CTRL, 32'h1, "RUN 1");
+    rd_wait(32);
+
+    // capture set 0, then adapt the upper side on it while capturing set 1
+    run_frame(ABORT_LEN, 1'b1, 1'b0, "frame 1");
+    run_frame(ABORT_LEN, 1'b0, 1'b1, "frame 2");
+    expected_started = 2;
+    expected_ended = 2;
+    abort_events("EVENTS after frame 2");
+
+    // stop the decisions in mid-frame and abort while groups still come
+    $display("itic_tb: abort in mid-frame after the decisions stopped");
+    start = groups_driven;
+    fork
+      begin
+        push_frame(ABORT_LEN, 1'b0, 1'b1);
+        push_traffic(600);
+      end
+    join_none
+    wait_groups(start + 64);
+    hold_decisions = 1'b1;
+    wait_groups(start + 128);
+    expect_read(A_STATUS, 32'h1, "mid-frame: ACTIVE before the abort", 32'h1);
+    abort_frame("mid-frame", 1'b0, fell);
+    if (!fell) begin
+      $display("itic_tb: abort: the frame never ended, so the rest of the run is skipped");
+      wait_stream_drained();
+      return;
+    end
+    expected_started++;
+    expected_ended++;
+    abort_events("mid-frame: EVENTS after the abort");
+    abort_restart("mid-frame");
+    wait_stream_drained();
+    pass_after_ns = 1.0e30;
+    rd_wait(16);
+
+    // the aborted capture leaves set 2 incomplete
+    run_frame(ABORT_LEN, 1'b0, 1'b1, "frame 4");
+    expect_state("frame 4, upper side on the aborted set 2", 1'b1, 1'b0);
+    run_frame(ABORT_LEN, 1'b0, 1'b1, "frame 5");
+    expect_state("frame 5", 1'b0, 1'b1);
+    expected_started += 2;
+    expected_ended += 2;
+    abort_events("EVENTS after frame 5");
+
+    // abort while armed, then send a sync
+    $display("itic_tb: abort while armed, before a sync");
+    expect_write(A_CTRL, 32'h8, "armed: ABORT");
+    pass_after_ns = xf[0].end_ns;
+    expect_read(A_STATUS, 32'h1, "armed: ACTIVE held just after the abort", 32'h1);
+    rd_wait(32);
+    expect_read(A_STATUS, 32'h0, "armed: ACTIVE after the abort", 32'h1);
+    push_idle(8);
+    push_frame(64, 1'b1, 1'b0);
+    wait_stream_drained();
+    rd_wait(16);
+    expect_read(A_STATUS, 32'h0, "armed: ACTIVE after a sync under ABORT", 32'h1);
+    abort_events("armed: EVENTS after a sync under ABORT");
+    expect_state("armed: snapshot after a sync under ABORT", 1'b0, 1'b1, 1'b1);
+    abort_restart("armed");
+    pass_after_ns = 1.0e30;
+    rd_wait(32);
+    run_frame(ABORT_LEN, 1'b0, 1'b1, "frame 6");
+    expect_state("frame 6 on entry 2", 1'b0, 1'b0);
+    expected_started++;
+    expected_ended++;
+
+    // abort in the drain after the capture completed
+    $display("itic_tb: abort in the drain with the capture complete");
+    start = groups_driven;
+    fork
+      begin
+        push_frame(ABORT_LEN, 1'b0, 1'b1);
+        push_traffic(200);
+      end
+    join_none
+    wait_groups(start + ABORT_LEN + 24);
+    expect_read(A_STATUS, 32'h1, "drain, capture complete: ACTIVE before the abort", 32'h1);
+    abort_frame("drain, capture complete", 1'b0, fell);
+    if (!fell)
+      return;
+    expected_started++;
+    expected_ended++;
+    abort_events("drain, capture complete: EVENTS after the abort");
+    abort_restart("drain, capture complete");
+    wait_stream_drained();
+    pass_after_ns = 1.0e30;
+    rd_wait(16);
+    run_frame(ABORT_LEN, 1'b0, 1'b1, "frame 8");
+    expect_state("frame 8, upper side on set 0 captured before the abort", 1'b0, 1'b0);
+    expected_started++;
+    expected_ended++;
+
+    // abort in the drain while a late capture is still open
+    $display("itic_tb: abort in the drain with the capture open");
+    expect_write(A_CTRL, 32'h0, "drain, capture open: RUN 0");
+    rd_wait(16);
+    expect_write(A_LAGS, 32'h0000_C800, "drain, capture open: DEC_LAG 200");
+    expect_write(A_CTRL, 32'h1, "drain, capture open: RUN 1");
+    rd_wait(32);
+    start = groups_driven;
+    fork
+      begin
+        push_frame(ABORT_LEN, 1'b0, 1'b1);
+        push_traffic(300);
+      end
+    join_none
+    wait_groups(start + ABORT_LEN + 20);
+    expect_read(A_STATUS, 32'h1, "drain, capture open: ACTIVE before the abort", 32'h1);
+    abort_frame("drain, capture open", 1'b1, fell);
+    if (!fell)
+      return;
+    expected_started++;
+    expected_ended++;
+    abort_events("drain, capture open: EVENTS after the abort");
+    expect_write(A_LAGS, 32'h0, "drain, capture open: DEC_LAG 0 before the restart");
+    abort_restart("drain, capture open");
+    wait_stream_drained();
+    pass_after_ns = 1.0e30;
+    rd_wait(16);
+    run_frame(ABORT_LEN, 1'b0, 1'b1, "frame 10");
+    expect_state("frame 10, upper side on the aborted set 2", 1'b1, 1'b0);
+    expected_started++;
+    expected_ended++;
+
+    // let a stalled capture hold the frame past its drain, then abort
+    $display("itic_tb: abort with the capture stalled after the drain");
+    start = groups_driven;
+    fork
+      begin
+        push_frame(ABORT_LEN, 1'b0, 1'b1);
+        push_traffic(400);
+      end
+    join_none
+    wait_groups(start + 100);
+    hold_decisions = 1'b1;
+    wait_groups(start + ABORT_LEN + 150);
+    expect_read(A_STATUS, 32'h1, "stalled capture: ACTIVE after the drain", 32'h1);
+    abort_frame("stalled capture", 1'b0, fell);
+    if (!fell)
+      return;
+    expected_started++;
+    expected_ended++;
+    abort_events("stalled capture: EVENTS after the abort");
+    abort_restart("stalled capture");
+    wait_stream_drained();
+    pass_after_ns = 1.0e30;
+    rd_wait(16);
+    run_frame(ABORT_LEN, 1'b0, 1'b1, "frame 12");
+    expect_state("frame 12, upper side on the aborted set 1", 1'b1, 1'b0);
+    expected_started++;
+    expected_ended++;
+    abort_events("EVENTS after frame 12");
+
+    // refuse ROLE_RESTART and TAP_CLEAR while RUN is already 1
+    expect_unchanged(A_CTRL, 32'h7, 32'h1, "CTRL 7 while RUN is 1");
+    expect_unchanged(A_CTRL, 32'h3, 32'h1, "CTRL 3 while RUN is 1");
+    expect_unchanged(A_CTRL, 32'h5, 32'h1, "CTRL 5 while RUN is 1");
+    expect_write(A_CTRL, 32'h1, "CTRL 1 while RUN is 1");
+
+    // sweep a sync across the ABORT write
+    $display("itic_tb: abort against a sync, swept over %0d read cycles", ABORT_LEADS);
+    aborted = 0;
+    for (int lead = 0; lead < ABORT_LEADS; lead++) begin
+      abort_sync_trial(lead, fell);
+      if (!fell)
+        return;
+    end
+    $display("itic_tb: abort against a sync: %0d frames started and were aborted, %0d syncs started none",
+             aborted, ABORT_LEADS - aborted);
+    if (aborted == 0 || aborted == ABORT_LEADS)
+      problem("abort against a sync: the sweep did not reach both ends");
+
+    run_frame(ABORT_LEN, 1'b0, 1'b1, "last frame");
+    expected_started++;
+    expected_ended++;
+    abort_events("EVENTS at the end");
+    expect_write(A_CTRL, 32'h0, "RUN 0 at the end");
+  endtask
+
+  // ------------------------------------------------------------------
   // run xcheck: no unknown control output after reset
 
   task automatic run_xcheck();
@@ -1783,6 +2432,8 @@ module itic_tb;
       "fabreset":      run_fabreset();
       "rdreset_sweep": run_rdreset_sweep();
       "xcheck":        run_xcheck();
+      "runpair":       run_runpair();
+      "abort":         run_abort();
       "workload", "gaps", "edges", "impulse", "runcycle", "roles", "histmax", "rdreset", "reconfig": begin
         if (!$value$plusargs("case=%s", name))
           name = test;
@@ -1812,6 +2463,8 @@ module itic_tb;
         $display("FIGURE err_latency_cycles %0d", impulse_changed - impulse_cycle - TAP_TO_OUTPUT);
       end
     end
+
+    $display("itic_tb: %0d neighbour buffer reads, %0d past the last captured word", bank_reads, bank_faults);
 
     // print the verdict
     $display("itic_tb: run %s, %0d comparisons, %0d mismatches, %0d problems",
