@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work began. Concrete cases were worked
 through it (ordinary operation, limits and mode changes, and the budgets), and
 only faults that a case could show were recorded. Five more cases (P1 to P5)
-were found later by reading the plan again, and three weaknesses (W1 to W3)
-were found in the finished design. The table keeps each fault with its
+were found later by reading the plan again, and four weaknesses (W1 to W4)
+were found in the finished design. The change that fixes W1 and W2 was
+reviewed in the same way before its RTL was written, which found H1 to H5. The table keeps each fault with its
 failing case, its severity, the fix as the design now has it (or the reason
 for none) and the run that covers it. The testbench runs are named in
 :doc:`verification`, the loop study is ``make model-loop``, and the
@@ -272,27 +273,86 @@ model-loop`` at NTAPS 14, which applies the bounds of the loop figures in
        OKAY, but the read domain sees RUN = 0 only while the new frame is
        open and keeps its copy. A ROLE_RESTART or TAP_CLEAR in that write
        does not act.
-     - low
-     - None yet. A sticky run-dropped flag in the read domain that drops the
-       copy at frame end would fix it.
-     - not covered
+     - medium
+     - A RUN = 0 seen while a copy is held is kept in a run-drop flag, and
+       the copy is dropped at the frame end, then taken again with the last
+       CTRL write (interface, Run handshake). The change was reviewed as H1
+       to H5 below before its RTL was written.
+     - runpair, which fails on the frozen RTL (``runs/w1-w2-frozen.rst``)
    * - W2
      - The decisions of a frame stop before FRAME_LEN groups have been
        captured. The frame stays active until a read-domain reset (spec,
        Frame end), so no further frame starts and configuration writes are
        refused.
-     - low
-     - None yet. You recover with a read-domain reset.
-     - not covered
+     - medium
+     - CTRL bit 3, ABORT, ends the frame. It takes no more groups, drains
+       for 70 cycles, closes the capture and leaves the set incomplete
+       (interface, Abort, with the procedure).
+     - abort, which fails on the frozen RTL (``runs/w1-w2-frozen.rst``)
    * - W3
      - The window's prefetch flag (``u_up.u_window.fetching``) stuck at 1
        survives mutation. The extra reads go past the frame, where the mask
        sets every A[p] to 0, so they reach no output that the testbench
        compares.
      - low
-     - None yet. A check on the SRAM read addresses against the last
-       captured word would catch it.
-     - mutants, the one control survivor (19 of 20 caught)
+     - No design change. The testbench checks every SRAM read against the
+       last word captured into its set, as the spec requires (Frame end:
+       reads never reach a word past the last captured one).
+     - every run, through the SRAM read monitor; mutants
+   * - W4
+     - Found by the SRAM read check of W3. The window registered the last word
+       to fetch from the capture length, one cycle after the arm, so the first
+       request after an arm compared against the previous frame's value. A
+       side that read a set of 16 groups or fewer after a longer one read
+       word 1, past the capture. A side that read a longer set after one of
+       16 groups or fewer stopped after word 0, so its later neighbour bits
+       came from stale buffer slots.
+     - medium
+     - The last word follows the capture length in the same cycle.
+     - fabreset and rdreset_sweep, whose SRAM read checks failed on it
+   * - H1
+     - Review of the W1 and W2 change. The frame end arms the sides and starts
+       their prefetch. If the run-drop flag drops the copy and the copy is
+       taken again within a few cycles, a second arm starts another prefetch
+       while words of the first are in flight. The window then counts a stale
+       word, its in-flight count sticks at 3, and no frame starts again.
+     - high
+     - The copy waits until neither side has a prefetch in flight.
+     - runpair
+   * - H2
+     - A sync arrives in the first cycle in which the synchronized RUN is 0
+       while the read domain is armed. The frozen design starts the frame and
+       drops the copy at the same edge, and it then keeps arming at each frame
+       end with no copy held, so frames go on starting with RUN = 0.
+     - high
+     - A sync starts a frame only while the synchronized RUN is 1. A sync in
+       any other cycle counts as missed.
+     - runpair
+   * - H3
+     - In the idle cycle that drops the copy, the condition that sets the
+       run-drop flag and the one that clears it are both true. If setting
+       wins, the next copy is dropped again at once and the arm comes twice,
+       as in H1.
+     - medium
+     - The flag is set only while a frame is active, and the drop clears it.
+     - runpair, abort
+   * - H4
+     - A frame starts one to three cycles before the read domain sees ABORT.
+       The synchronized ACTIVE is still 0, so the abort procedure's first
+       poll reads ACTIVE = 0, and the configuration writes that follow get
+       ERROR.
+     - low
+     - STATUS.ACTIVE, and the write checks that use it, read 1 for four HCLK
+       cycles after an accepted ABORT write.
+     - abort
+   * - H5
+     - CTRL = 0x7 is written while RUN is already 1 and no frame is active.
+       It gets OKAY, but no copy is taken, so ROLE_RESTART and TAP_CLEAR do
+       not act. The frozen design has this too.
+     - low
+     - A CTRL write with RUN = 1 that sets ROLE_RESTART or TAP_CLEAR while
+       RUN is already 1 is refused.
+     - abort
 
 The review also recomputed the following and found them sound, and the design
 has since measured most of them. Sample in to sample out takes 7 of the 8

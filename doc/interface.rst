@@ -48,8 +48,8 @@ the read domain copies at the start of a run (see `Run handshake`_).
 offset   name          access  fields
 =======  ============  ======  ===========================================================
 0x000    ID            RO      [31:0] 0x49544943
-0x004    CTRL          RW      [0] RUN, [1] ROLE_RESTART, [2] TAP_CLEAR; reset 0
-0x008    STATUS        RO/W1C  [0] ACTIVE (synchronized), [1] RD_RESET (sticky, write 1
+0x004    CTRL          RW      [0] RUN, [1] ROLE_RESTART, [2] TAP_CLEAR, [3] ABORT; reset 0
+0x008    STATUS        RO/W1C  [0] ACTIVE (synchronized; see `Abort`_), [1] RD_RESET (sticky, write 1
                                to clear), [2] SNAP_BUSY, [3] SNAP_VALID, [4] SNAP_INVALID
 0x00C    EVENTS        RO      [15:0] frames started, [31:16] frames ended (both wrap)
 0x010    FRAME_LEN     RW cfg  [13:0] groups per frame, 1 to 10,240; reset 10,240
@@ -100,7 +100,9 @@ A write is refused when any of these holds:
 * the address is unmapped or read-only (ID, EVENTS, snapshot words), or HSIZE
   is not 2;
 * it writes a cfg register while RUN is 1 or the synchronized ACTIVE is 1;
-* it writes CTRL with RUN = 1 while the synchronized ACTIVE is 1;
+* it writes CTRL with RUN = 1 while the synchronized ACTIVE is 1, or with
+  RUN = 1 and ABORT = 1, or with RUN = 1 and ROLE_RESTART or TAP_CLEAR set
+  while RUN is already 1;
 * a value is out of range: FRAME_LEN 0 or over 10,240, ERR_LAG over 24,
   ROLE_LEN 0 or over 4, a set number of 3;
 * a ROLEn entry names one set for two of its enabled roles;
@@ -120,11 +122,58 @@ the taps of both sides are cleared. The role index and the sets' complete flags
 persist across RUN cycles, so a RUN cycle between frames, for example to change
 MU, does not restart the rotation.
 
-Writing RUN = 0 during a frame is accepted; the frame runs to its end on its
+Writing RUN = 0 during a frame is accepted. The frame runs to its end on its
 copy, and no further frame starts. ACTIVE stays 1 until the frame's last
 decision has been captured and its last error has adapted, so a RUN cycle made
 as early as the handshake allows cannot load a configuration while the previous
 frame is still being captured.
+
+A RUN = 0 that the read domain sees while it holds a copy always drops that
+copy, at the end of the current frame if one is active. This holds even when
+RUN is 1 again before the frame ends, which can happen when RUN = 0 and RUN = 1
+are written just as a sync starts a frame and the synchronized ACTIVE has not
+yet risen. The read domain then takes a new copy after the frame end, with the
+ROLE_RESTART and TAP_CLEAR of the last CTRL write, before the next frame can
+start. A sync that arrives while the synchronized RUN is 0 never starts a
+frame, and counts as a missed sync.
+
+ROLE_RESTART and TAP_CLEAR act only at a copy, so they are written together
+with a change of RUN from 0 to 1. A CTRL write with RUN = 1 that sets either
+bit while RUN is already 1 is refused. Write both bits again whenever you set
+RUN, because the copy takes them from the last CTRL write.
+
+Abort
+-----
+
+ABORT ends a frame that will not end by itself, for example one whose
+decisions stopped before FRAME_LEN groups were captured. Without it such a
+frame stays active until a read-domain reset. ABORT is written with RUN = 0
+and keeps its value until the next CTRL write. While the read domain sees it:
+
+* no frame starts, and a sync counts as a missed sync;
+* an active frame takes no further groups, so later groups pass with both
+  estimates 0, and its last 70-cycle drain starts from the cycle in which ABORT
+  was seen, so that the errors of the groups already taken still adapt;
+* the frame's capture stops, and its neighbour set stays incomplete, so a
+  later frame that reads that set runs with the side stale until the set has
+  been captured again;
+* a frame that is already in its drain finishes the drain.
+
+The frame then ends as usual. EVENTS counts its end, the role index steps, and
+the configuration copy is dropped. Taps, loop states and the other sets are
+kept. STATUS.ACTIVE reads 1 for four HCLK cycles after an accepted ABORT
+write, so that a frame which started just before the read domain saw ABORT is
+not missed while its ACTIVE is still being synchronized.
+
+To abort:
+
+1. Write CTRL = 0x8 (ABORT = 1, RUN = 0).
+2. Read STATUS until ACTIVE is 0. This takes at most about 80 clk_rd cycles
+   after the write.
+3. Change the configuration if needed, then write CTRL with RUN = 1 (ABORT =
+   0), with TAP_CLEAR set if the taps should start again from 0.
+
+A read-domain reset also ends the frame, and clears more (see `Resets`_).
 
 Snapshot
 --------
@@ -187,6 +236,11 @@ case                                        outcome
 ==========================================  ==================================================
 cfg write against RUN or ACTIVE             refused with ERROR (see Transfers)
 RUN = 0 and RUN = 1 in one frame's tail      RUN = 1 is refused while ACTIVE is 1
+RUN = 0 then 1 as a sync starts a frame     both accepted; the copy is dropped at the frame
+                                            end and taken again before the next frame
+sync while the synchronized RUN is 0         ignored, SYNC_MISSED set
+ABORT during a frame                         the frame ends within about 72 clk_rd cycles
+ABORT with RUN = 1                           refused with ERROR
 refused ROLEn write                          ERROR after one wait state, entry unchanged
 snapshot request while one is open           ERROR, the open request continues
 read reset during a snapshot handshake       request ends with SNAP_INVALID

@@ -372,13 +372,20 @@ error has adapted at ERR_LAG 24), or at the edge after the frame's last
 decision is taken, whichever is later. A disabled capture does not hold it.
 The role index steps to the next entry, modulo ROLE_LEN, at the same edge.
 Reads never reach a word past the last captured one. A frame whose decisions
-stop before FRAME_LEN groups have been taken stays active until a read-domain
-reset. Groups outside a frame pass through with both estimates 0.
+stop before FRAME_LEN groups have been taken stays active until it is aborted
+(ABORT in CTRL) or the read domain is reset. While the synchronized ABORT is 1
+no frame starts, and an active frame that is still taking groups takes none
+after that cycle k and falls at edge k+71 as if its last group were in the
+input register in cycle k. Its capture stops at the same edge, and its set
+stays incomplete. Groups outside a frame pass through with both estimates 0.
 
 Configuration copy. The read domain copies the configuration at the first edge
-at which the synchronized RUN is 1, no frame is active and no copy is held. The
-copy is dropped when the synchronized RUN is 0 and no frame is active. A frame
-therefore always runs to its end on the copy it started with. At the copy,
+at which the synchronized RUN is 1, no frame is active, no copy is held and
+neither side has a prefetch in flight. The copy is dropped at the first edge
+with no frame active after the synchronized RUN has been 0 while it was held,
+even if RUN is 1 again by then. A frame therefore always runs to its end on
+the copy it started with, and a RUN = 0 is never lost. A sync starts a frame
+only while the synchronized RUN is 1. At the copy,
 ROLE_RESTART sets the role index to 0, as does an index that is not below the
 new ROLE_LEN, and TAP_CLEAR clears the taps of both sides. The RUN
 synchronizer has no reset, so after a read-domain reset with RUN still 1 the

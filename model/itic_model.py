@@ -130,12 +130,18 @@ class Registers:
     def run(self):
         return self.ctrl & 1
 
+    @property
+    def abort(self):
+        return self.ctrl >> 3 & 1
+
     def check_write(self, addr, data, active):
         cfg = {ADDR_FRAME_LEN, ADDR_LAGS, ADDR_GAINS, ADDR_ROLE_LEN, ADDR_LOCK_THR} | set(ADDR_ROLE)
         if addr in cfg and (self.run or active):
             return False
         if addr == ADDR_CTRL:
-            return not (data & 1 and active)
+            # RUN = 1 is refused while a frame is active, together with ABORT, and
+            # with ROLE_RESTART or TAP_CLEAR while RUN is already 1
+            return not (data & 1 and (active or data & 8 or self.run and data & 6))
         if addr == ADDR_STATUS:
             return True
         if addr == ADDR_SNAP:
@@ -157,7 +163,7 @@ class Registers:
 
     def write(self, addr, data):
         if addr == ADDR_CTRL:
-            self.ctrl = data & 7
+            self.ctrl = data & 0xF
         elif addr == ADDR_STATUS:
             if data & 2:
                 self.rd_reset = 0
@@ -464,6 +470,7 @@ class Block:
         for nset in self.sets:
             nset.complete = False
         self.copy = None
+        self.run_dropped = False
         self.last_cfg = Config(self.regs)
         self.active = False
         self.armed_from = None
@@ -486,8 +493,15 @@ class Block:
 
     # configuration copy and drop
     def update_copy(self):
+        # a RUN = 0 during a frame drops the copy at the frame end
         if self.active:
+            if self.copy is not None and not self.regs.run:
+                self.run_dropped = True
             return
+        if self.copy is not None and self.run_dropped:
+            self.copy = None
+            self.armed_from = None
+            self.run_dropped = False
         if self.copy is None and self.regs.run:
             self.copy = Config(self.regs)
             self.last_cfg = self.copy
@@ -504,7 +518,8 @@ class Block:
 
     # a sync in the input register during cycle t is taken at edge t+1
     def armed(self, t):
-        return not self.active and self.copy is not None and t >= self.armed_from
+        return (not self.active and self.copy is not None and t >= self.armed_from
+                and self.regs.run and not self.regs.abort)
 
     def start_frame(self, start_cycle):
         cfg = self.copy
@@ -592,6 +607,13 @@ class Block:
                 self.taken += 1
                 if self.taken == self.frame_len:
                     self.last_out_cycle = t + 6
+
+        # ABORT: take no more groups, drain from this cycle, close the capture
+        if self.active and self.regs.abort:
+            if self.taken < self.frame_len:
+                self.frame_len = self.taken
+                self.last_out_cycle = t + 6
+            self.capture = None
         for side in self.sides:
             in_frame = group is not None and group.in_frame
             slip = side.slip_q

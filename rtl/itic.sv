@@ -87,6 +87,7 @@ module itic #(
 
   // Fabric registers and the configuration copy
   logic        run;
+  logic        abort;
   logic        role_restart;
   logic        tap_clear_cfg;
   logic [13:0] frame_len;
@@ -98,6 +99,7 @@ module itic #(
   logic [9:0]  lock_thr;
   logic        snap_req;
   logic        run_sync;
+  logic        abort_sync;
   logic        copy_en;
   logic        copy_role_restart;
   logic        copy_tap_clear;
@@ -125,6 +127,7 @@ module itic #(
     .clk_fab           (HCLK),
     .rst_fab           (rst_fab),
     .run               (run),
+    .abort             (abort),
     .role_restart      (role_restart),
     .tap_clear         (tap_clear_cfg),
     .frame_len         (frame_len),
@@ -136,6 +139,7 @@ module itic #(
     .lock_thr          (lock_thr),
     .snap_req          (snap_req),
     .run_sync          (run_sync),
+    .abort_sync        (abort_sync),
     .copy_en           (copy_en),
     .copy_role_restart (copy_role_restart),
     .copy_tap_clear    (copy_tap_clear),
@@ -209,6 +213,7 @@ module itic #(
     .smp_sync         (smp_sync),
     .dec_valid        (dec_valid),
     .run              (run_sync),
+    .abort            (abort_sync),
     .copy_en          (copy_en),
     .frame_len        (copy_frame_len),
     .dec_lag          (copy_dec_lag),
@@ -422,6 +427,7 @@ module itic #(
     .read_addr        (read_addr),
     .read_data        (read_data),
     .run              (run),
+    .abort            (abort),
     .role_restart     (role_restart),
     .tap_clear        (tap_clear_cfg),
     .frame_len        (frame_len),

@@ -6,6 +6,7 @@ module itic_cdc (
   input  logic        clk_fab,
   input  logic        rst_fab,
   input  logic        run,
+  input  logic        abort,
   input  logic        role_restart,
   input  logic        tap_clear,
   input  logic [13:0] frame_len,
@@ -17,6 +18,7 @@ module itic_cdc (
   input  logic [9:0]  lock_thr,
   input  logic        snap_req,
   output logic        run_sync,
+  output logic        abort_sync,
   input  logic        copy_en,
   output logic        copy_role_restart,
   output logic        copy_tap_clear,
@@ -47,6 +49,14 @@ module itic_cdc (
     .rst (1'b0),
     .d   (run),
     .q   (run_sync)
+  );
+
+  // Synchronize ABORT into the read domain, like RUN
+  itic_sync u_abort_sync (
+    .clk (clk_rd),
+    .rst (1'b0),
+    .d   (abort),
+    .q   (abort_sync)
   );
 
   // Copy the quasi-static configuration under the synchronized RUN

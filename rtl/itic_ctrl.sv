@@ -10,6 +10,7 @@ module itic_ctrl #(
   input  logic                  smp_sync,
   input  logic                  dec_valid,
   input  logic                  run,
+  input  logic                  abort,
   output logic                  copy_en,
   input  logic [13:0]           frame_len,
   input  logic [7:0]            dec_lag,
@@ -63,24 +64,35 @@ module itic_ctrl #(
 );
 
   // Copy the configuration while idle, drop it when RUN is low
+  // A RUN = 0 seen only during a frame is kept in run_dropped, so that the
+  // copy is still dropped at the frame end when RUN is 1 again by then. The
+  // copy waits for the sides' prefetch, because the frame end has just
+  // started one and the copy starts another.
   logic copy_held;
   logic post_copy;
+  logic run_dropped;
   logic drop;
   logic end_now;
 
-  assign copy_en = run && !active && !copy_held;
-  assign drop = !run && !active && copy_held;
+  assign copy_en = run && !active && !copy_held && up_ready && lo_ready;
+  assign drop = (!run || run_dropped) && !active && copy_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       copy_held <= 1'b0;
       post_copy <= 1'b0;
+      run_dropped <= 1'b0;
     end else begin
       post_copy <= copy_en;
       if (copy_en) begin
         copy_held <= 1'b1;
       end else if (drop) begin
         copy_held <= 1'b0;
+      end
+      if (drop) begin
+        run_dropped <= 1'b0;
+      end else if (!run && active) begin
+        run_dropped <= 1'b1;
       end
     end
   end
@@ -121,7 +133,7 @@ module itic_ctrl #(
   assign cap_hot = 3'(4'b0001 << entry_arm[5:4]);
   assign up_en_next = entry_arm[6] && (up_hot & complete) != 3'b000;
   assign lo_en_next = entry_arm[7] && (lo_hot & complete) != 3'b000;
-  assign armed = arming && arm_wait == 3'd0 && up_ready && lo_ready;
+  assign armed = arming && arm_wait == 3'd0 && up_ready && lo_ready && run && !abort;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -224,11 +236,13 @@ module itic_ctrl #(
       if (g_first) begin
         in_frame <= last_index != 14'd0;
         remaining <= last_index;
+      end else if (abort && in_frame) begin
+        in_frame <= 1'b0;
       end else if (smp_valid && in_frame) begin
         in_frame <= remaining != 14'd1;
         remaining <= remaining - 14'd1;
       end
-      if (last_group) begin
+      if (last_group || abort && in_frame) begin
         tail <= 7'd69;
       end else if (tail != 7'd0) begin
         tail <= tail - 7'd1;
@@ -270,7 +284,10 @@ module itic_ctrl #(
           complete <= complete | cap_sel;
         end
       end
-      if (g_first || cap_last) begin
+      if (abort) begin
+        cap_busy <= 1'b0;
+      end
+      if (g_first || cap_last || abort) begin
         cap_open <= 1'b0;
       end else if (cap_busy && cap_wait == 9'd1) begin
         cap_open <= 1'b1;

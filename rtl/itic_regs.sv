@@ -13,6 +13,7 @@ module itic_regs #(
   input  logic [11:0]           read_addr,
   output logic [31:0]           read_data,
   output logic                  run,
+  output logic                  abort,
   output logic                  role_restart,
   output logic                  tap_clear,
   output logic [13:0]           frame_len,
@@ -100,10 +101,19 @@ module itic_regs #(
                   || is_role_len && (write_data[2:0] == 3'd0 || write_data[2:0] > 3'd4)
                   || is_role && role_bad;
 
+  // Treat ACTIVE as 1 for four cycles after an ABORT write
+  // A frame that started just before the read domain saw ABORT takes that
+  // long to show in the synchronized ACTIVE.
+  logic [2:0] abort_hold;
+  logic       active_seen;
+
+  assign active_seen = active || abort_hold != 3'd0;
+
   assign refuse = !write_size_ok
                || !(is_ctrl || is_status || is_cfg || is_snap)
-               || is_cfg && (run || active)
-               || is_ctrl && write_data[0] && active
+               || is_cfg && (run || active_seen)
+               || is_ctrl && write_data[0] && (active_seen || write_data[3])
+               || is_ctrl && write_data[0] && run && write_data[2:1] != 2'b00
                || range_bad
                || is_snap && snap_busy;
 
@@ -115,7 +125,18 @@ module itic_regs #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      abort_hold <= 3'd0;
+    end else if (accept && is_ctrl && write_data[3]) begin
+      abort_hold <= 3'd4;
+    end else if (abort_hold != 3'd0) begin
+      abort_hold <= abort_hold - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       run <= 1'b0;
+      abort <= 1'b0;
       role_restart <= 1'b0;
       tap_clear <= 1'b0;
       frame_len <= 14'd10240;
@@ -128,6 +149,7 @@ module itic_regs #(
     end else if (accept) begin
       if (is_ctrl) begin
         run <= write_data[0];
+        abort <= write_data[3];
         role_restart <= write_data[1];
         tap_clear <= write_data[2];
       end
@@ -246,8 +268,8 @@ module itic_regs #(
     if (read_aligned) begin
       case (read_word)
         10'h000: read_data = ID_VALUE;
-        10'h001: read_data = {29'd0, tap_clear, role_restart, run};
-        10'h002: read_data = {27'd0, snap_invalid, snap_valid, snap_busy, rd_reset, active};
+        10'h001: read_data = {28'd0, abort, tap_clear, role_restart, run};
+        10'h002: read_data = {27'd0, snap_invalid, snap_valid, snap_busy, rd_reset, active_seen};
         10'h003: read_data = {frames_ended, frames_started};
         10'h004: read_data = {18'd0, frame_len};
         10'h005: read_data = {16'd0, dec_lag, 3'd0, err_lag};

@@ -78,12 +78,12 @@ module itic_window #(
   end
 
   // Request words in order, never past the last captured one
+  // The last word follows the capture length in the same cycle, because the
+  // first request after an arm already compares against it.
   logic [9:0] last_word;
   logic [1:0] arrival_slot;
 
-  always_ff @(posedge clk) begin
-    last_word <= 10'((cap_len - 14'd1) >> 4);
-  end
+  assign last_word = 10'((cap_len - 14'd1) >> 4);
 
   assign rd_req = fetching && side_en && ahead != 2'd3;
   assign rd_word = next_word;
