@@ -27,6 +27,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/scan.mk
+-include scripts/faults.mk
 
 # Continuous integration
 ci: ci-bench
@@ -44,9 +45,14 @@ ci-early:
 OWN_CHECKS := model-loop xcheck check-layout check-layout-bad slvt-share clocks scan-shift scan-shift-bad \
   check-views check-views-bad
 
-signoff: layout handoff
+# The scan netlist is written first, because a planted fault in the sign-off
+# run starts from it. SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_THREADS := 12
+SIGNOFF_FLAGS :=
+
+signoff: layout handoff $(SCAN_DIR)/routed.v
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/itic || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/itic || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -47,8 +47,8 @@ reason = "no register field holds these bits, and single transfers need only HTR
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.ack_rd", "u_cdc.end_toggle", "u_cdc.flag_ack", "u_cdc.rd_flag", "u_cdc.start_toggle", "u_ctrl.active", "u_regs.run", "u_regs.snap_req"]
-reason = "levels and toggles that change once per handshake or frame: RUN, ACTIVE, the snapshot request and acknowledge, the frame events and the read-reset flag with its acknowledge"
+from = ["u_cdc.ack_rd", "u_cdc.end_toggle", "u_cdc.flag_ack", "u_cdc.rd_flag", "u_cdc.start_toggle", "u_ctrl.active", "u_regs.run", "u_regs.abort", "u_regs.snap_req"]
+reason = "levels and toggles that change once per handshake or frame: RUN, ABORT, ACTIVE, the snapshot request and acknowledge, the frame events and the read-reset flag with its acknowledge"
 
 [[crossing]]
 scheme = "reset"
@@ -92,3 +92,45 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement; the RTL leaves scan_in unread and ties scan_out low"
+
+# Planted faults: each undoes one fix of the design review and names the run
+# that must then fail
+[[fault]]
+patch = "tests/faults/gap_slip.patch"
+fails = "bench:run/test=gaps"
+
+[[fault]]
+patch = "tests/faults/early_frame_end.patch"
+fails = "bench:run/test=reconfig"
+
+[[fault]]
+patch = "tests/faults/rdreset_snapshot.patch"
+fails = "bench:run/test=rdreset_sweep"
+
+[[fault]]
+patch = "tests/faults/fabreset_transfer.patch"
+fails = "bench:run/test=fabreset"
+
+[[fault]]
+patch = "tests/faults/run_drop_lost.patch"
+fails = "bench:run/test=runpair"
+
+[[fault]]
+patch = "tests/faults/abort_ignored.patch"
+fails = "bench:run/test=abort"
+
+# The scan shift on a chain with one SE held low
+[[fault]]
+name = "scan_stuck_se"
+build = "make fault-scan-stuck-se"
+command = "make scan-shift"
+says = "shift: chain 5 FAIL"
+needs = ["build/scan/routed.v", "build/pnr/final.def"]
+
+# The layout check on a floorplan with one SRAM turned
+[[fault]]
+name = "layout_sram_turned"
+build = "make fault-layout-sram"
+command = "make check-layout"
+says = "FAIL  macro orientation"
+needs = ["build/pnr/placed.def", "build/pnr/floorplan.def"]
