@@ -309,7 +309,9 @@ model-loop`` at NTAPS 14, which applies the bounds of the loop figures in
        came from stale buffer slots.
      - medium
      - The last word follows the capture length in the same cycle.
-     - fabreset and rdreset_sweep, whose SRAM read checks failed on it
+     - fabreset and rdreset_sweep, whose SRAM read checks failed on it. The
+       short-then-long case was seen only in a scratch run, and no committed
+       run compares its outputs.
    * - H1
      - Review of the W1 and W2 change. The frame end arms the sides and starts
        their prefetch. If the run-drop flag drops the copy and the copy is

@@ -148,7 +148,8 @@ Abort
 ABORT ends a frame that will not end by itself, for example one whose
 decisions stopped before FRAME_LEN groups were captured. Without it such a
 frame stays active until a read-domain reset. ABORT is written with RUN = 0
-and keeps its value until the next CTRL write. While the read domain sees it:
+and keeps its value until the next accepted CTRL write. While the read domain
+sees it:
 
 * no frame starts, and a sync counts as a missed sync;
 * an active frame takes no further groups, so later groups pass with both
