@@ -22,8 +22,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=gaps", "+test=edges", "+test=impulse",
                  "+test=runcycle", "+test=roles", "+test=histmax", "+test=rdreset",
-                 "+test=reconfig", "+test=ahb", "+test=fabreset", "+test=rdreset_sweep",
-                 "+test=runpair", "+test=abort"]
+                 "+test=reconfig", "+test=ahb", "+test=fabreset", "+test=handshake"]
   },
   "spec": "doc/spec.rst",
   "model": "model/itic_model.py",

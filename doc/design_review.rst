@@ -135,7 +135,7 @@ model-loop`` at NTAPS 14, which applies the bounds of the loop figures in
        edge detectors follow the synchronized levels through a fabric reset
        and count only outside it, so no count is made or lost (interface,
        Snapshot, Events and Resets).
-     - rdreset_sweep, rdreset, fabreset (snapshot check)
+     - rdreset (its sweep part and its case), fabreset (snapshot check)
    * - L4
      - During a read reset only history entry 0 is clocked. Entries 1 to 31
        keep their contents with the tag set, and errors that arrive after the
@@ -254,7 +254,7 @@ model-loop`` at NTAPS 14, which applies the bounds of the loop figures in
        cleared by the reset, and the fabric takes it two HCLK cycles behind
        its synchronizer, so the flag always arrives first (interface, Events
        and Snapshot).
-     - rdreset_sweep, which moves read resets of 1 to 3 cycles across the
+     - rdreset, whose sweep part moves read resets of 1 to 3 cycles across the
        HCLK phase
    * - P5
      - HRESETn falls during the wait state of a write. Unless the reset also
@@ -278,7 +278,8 @@ model-loop`` at NTAPS 14, which applies the bounds of the loop figures in
        the copy is dropped at the frame end, then taken again with the last
        CTRL write (interface, Run handshake). The change was reviewed as H1
        to H5 below before its RTL was written.
-     - runpair, which fails on the frozen RTL (``runs/w1-w2-frozen.rst``)
+     - handshake (runpair part), which fails on the frozen RTL
+       (``runs/w1-w2-frozen.rst``); fault ``run_drop_lost``
    * - W2
      - The decisions of a frame stop before FRAME_LEN groups have been
        captured. The frame stays active until a read-domain reset (spec,
@@ -288,17 +289,20 @@ model-loop`` at NTAPS 14, which applies the bounds of the loop figures in
      - CTRL bit 3, ABORT, ends the frame. It takes no more groups, drains
        for 70 cycles, closes the capture and leaves the set incomplete
        (interface, Abort, with the procedure).
-     - abort, which fails on the frozen RTL (``runs/w1-w2-frozen.rst``)
+     - handshake (abort part), which fails on the frozen RTL
+       (``runs/w1-w2-frozen.rst``); fault ``abort_ignored``
    * - W3
      - The window's prefetch flag (``u_up.u_window.fetching``) stuck at 1
        survives mutation. The extra reads go past the frame, where the mask
        sets every A[p] to 0, so they reach no output that the testbench
        compares.
      - low
-     - No design change. The testbench checks every SRAM read against the
-       last word captured into its set, as the spec requires (Frame end:
-       reads never reach a word past the last captured one).
-     - every run, through the SRAM read monitor; mutants
+     - No design change. No port or register shows the extra reads, and
+       sign-off's testbench may not look inside the design, so ``make
+       sram-reads`` plays every run with a check bound to each SRAM that fails
+       a read past the last word captured into its set (spec, Frame end).
+       Sign-off's mutants check still counts the mutant as a survivor.
+     - ``make sram-reads``; fault ``prefetch_stuck``
    * - W4
      - Found by the SRAM read check of W3. The window registered the last word
        to fetch from the capture length, one cycle after the arm, so the first
@@ -309,7 +313,7 @@ model-loop`` at NTAPS 14, which applies the bounds of the loop figures in
        came from stale buffer slots.
      - medium
      - The last word follows the capture length in the same cycle.
-     - fabreset and rdreset_sweep, whose SRAM read checks failed on it. The
+     - fabreset and rdreset under ``make sram-reads``, whose read checks failed on it. The
        short-then-long case was seen only in a scratch run, and no committed
        run compares its outputs.
    * - H1
@@ -320,7 +324,7 @@ model-loop`` at NTAPS 14, which applies the bounds of the loop figures in
        word, its in-flight count sticks at 3, and no frame starts again.
      - high
      - The copy waits until neither side has a prefetch in flight.
-     - runpair
+     - handshake
    * - H2
      - A sync arrives in the first cycle in which the synchronized RUN is 0
        while the read domain is armed. The frozen design starts the frame and
@@ -329,7 +333,7 @@ model-loop`` at NTAPS 14, which applies the bounds of the loop figures in
      - high
      - A sync starts a frame only while the synchronized RUN is 1. A sync in
        any other cycle counts as missed.
-     - runpair
+     - handshake
    * - H3
      - In the idle cycle that drops the copy, the condition that sets the
        run-drop flag and the one that clears it are both true. If setting
@@ -337,7 +341,7 @@ model-loop`` at NTAPS 14, which applies the bounds of the loop figures in
        as in H1.
      - medium
      - The flag is set only while a frame is active, and the drop clears it.
-     - runpair, abort
+     - handshake
    * - H4
      - A frame starts one to three cycles before the read domain sees ABORT.
        The synchronized ACTIVE is still 0, so the abort procedure's first
@@ -346,7 +350,7 @@ model-loop`` at NTAPS 14, which applies the bounds of the loop figures in
      - low
      - STATUS.ACTIVE, and the write checks that use it, read 1 for four HCLK
        cycles after an accepted ABORT write.
-     - abort
+     - handshake
    * - H5
      - CTRL = 0x7 is written while RUN is already 1 and no frame is active.
        It gets OKAY, but no copy is taken, so ROLE_RESTART and TAP_CLEAR do
@@ -354,7 +358,7 @@ model-loop`` at NTAPS 14, which applies the bounds of the loop figures in
      - low
      - A CTRL write with RUN = 1 that sets ROLE_RESTART or TAP_CLEAR while
        RUN is already 1 is refused.
-     - abort
+     - handshake
 
 The review also recomputed the following and found them sound, and the design
 has since measured most of them. Sample in to sample out takes 7 of the 8

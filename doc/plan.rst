@@ -353,7 +353,7 @@ figure                                  result
 testbench runs (workload, gaps, edges,  12 of 12 pass, bit-exact
 impulse, runcycle, roles, histmax,
 rdreset, reconfig, ahb, fabreset,
-rdreset_sweep)
+handshake)
 samples per cycle                       4.000
 sample in to sample out                 7 cycles (limit 8)
 error in to taps in use                 5 cycles (limit 6)

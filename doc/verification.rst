@@ -98,22 +98,25 @@ reconfig       DEC_LAG 100; RUN = 0 in the background early in frame 3, a FRAME_
 Neighbour buffer reads
 ----------------------
 
-Every run also watches the pins of the nine SRAMs at their ``itic_sram``
-instances (``dut.u_nbuf.g_set[s].g_bank[b].u_sram``). For each set it keeps
-the word that the last capture write reached, a word being 256 x bank +
-address. A read of a set beyond that word fails the run, and so does a read
-with an unknown address or write enable, because reads must never reach a word
-past the last captured one (:doc:`spec`, Frame end). A set that has not been
-captured since power-up has no captured word, so any read of it fails too. The
-pins all come from flip-flops and the banks take them at the rising edge of
-clk_rd, so the monitor samples them at the falling edge. Each run prints the
-number of reads it checked.
+``make sram-reads`` builds the testbench again with ``tb/itic_sram_reads.sv``,
+which binds a check to every ``itic_sram`` instance, and plays every run. The
+check looks inside the design, so it stays out of the testbench that sign-off
+runs. For each set it keeps the word that the last capture write reached, a
+word being 256 x bank + address. A read of a set beyond that word fails the
+run, and so does a read with an unknown address or write enable, because reads
+must never reach a word past the last captured one (:doc:`spec`, Frame end). A
+set that has not been captured since power-up has no captured word, so any
+read of it fails too. The pins all come from flip-flops and the banks take
+them at the rising edge of clk_rd, so the check samples them at the falling
+edge. Each run must end with the number of reads it checked and none past the
+last captured word. Sign-off's fault ``prefetch_stuck`` plants the window's
+prefetch flag stuck at 1 and expects this check to fail.
 
 Directed runs
 -------------
 
-The ``ahb``, ``fabreset``, ``rdreset_sweep``, ``runpair`` and ``abort`` runs
-drive random groups and check every output against its input where no side is
+The ``ahb``, ``fabreset`` and ``handshake`` runs and the sweep part of
+``rdreset`` drive random groups and check every output against its input where no side is
 enabled or the taps in use are known to be 0. The testbench
 releases ``HRESETn`` 0.1 ns after an HCLK rising edge, as a flip-flop on HCLK
 would. Among others, the ``fabreset`` run makes the timing checks below.
@@ -141,7 +144,8 @@ bypass, read        With ``test_mode`` = 1, read resets of 1 to 3 cycles drop
 RUN pairs against a sync
 ------------------------
 
-The ``runpair`` run writes CTRL = 0 and then CTRL with RUN = 1 in two
+The ``handshake`` run has two parts, which start from both resets. Its first
+part, ``runpair``, writes CTRL = 0 and then CTRL with RUN = 1 in two
 back-to-back transfers, and sends a sector sync 0 to 35 clk_rd cycles after
 the transfers start. This covers every outcome of the race between the pair
 and the sync. The sweep is made with the second write at 0x7, 0x3 and 0x5, and
@@ -189,7 +193,8 @@ once ACTIVE reads 0, and it must start no frame.
 Abort
 -----
 
-The ``abort`` run ends frames with ABORT while groups keep arriving, with the
+The second part of ``handshake``, ``abort``, ends frames with ABORT while
+groups keep arriving, with the
 reset role table and FRAME_LEN 256. After each abort it reads CTRL back as
 0x8, checks that CTRL = 0x9 and 0xF are refused and leave it unchanged, writes
 RUN = 1 and runs the next frame to its normal end. Groups that reach the ports

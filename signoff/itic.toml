@@ -105,7 +105,7 @@ fails = "bench:run/test=reconfig"
 
 [[fault]]
 patch = "tests/faults/rdreset_snapshot.patch"
-fails = "bench:run/test=rdreset_sweep"
+fails = "bench:run/test=rdreset"
 
 [[fault]]
 patch = "tests/faults/fabreset_transfer.patch"
@@ -113,11 +113,11 @@ fails = "bench:run/test=fabreset"
 
 [[fault]]
 patch = "tests/faults/run_drop_lost.patch"
-fails = "bench:run/test=runpair"
+fails = "bench:run/test=handshake"
 
 [[fault]]
 patch = "tests/faults/abort_ignored.patch"
-fails = "bench:run/test=abort"
+fails = "bench:run/test=handshake"
 
 # The scan shift on a chain with one SE held low
 [[fault]]
@@ -134,3 +134,10 @@ build = "make fault-layout-sram"
 command = "make check-layout"
 says = "FAIL  macro orientation"
 needs = ["build/pnr/placed.def", "build/pnr/floorplan.def"]
+
+# The neighbour buffer read check on the window's prefetch flag stuck at 1
+[[fault]]
+name = "prefetch_stuck"
+patch = "tests/faults/prefetch_stuck.patch"
+command = "make sram-reads"
+says = "past the last word captured"

@@ -637,47 +637,6 @@ module itic_tb;
       mismatch($sformatf("HREADYOUT %b HRESP %b unknown", HREADYOUT, HRESP));
 
   // ------------------------------------------------------------------
-  // neighbour buffer reads against the last captured word
-
-  wire [8:0] bank_ce;
-  wire [8:0] bank_we;
-  wire [7:0] bank_addr [9];
-  int        set_last_word [3] = '{-1, -1, -1};
-  int        bank_reads = 0;
-  int        bank_faults = 0;
-
-  for (genvar s = 0; s < 3; s++) begin : g_set_pins
-    for (genvar b = 0; b < 3; b++) begin : g_bank_pins
-      assign bank_ce[3*s+b] = dut.u_nbuf.g_set[s].g_bank[b].u_sram.ce;
-      assign bank_we[3*s+b] = dut.u_nbuf.g_set[s].g_bank[b].u_sram.we;
-      assign bank_addr[3*s+b] = dut.u_nbuf.g_set[s].g_bank[b].u_sram.addr;
-    end
-  end
-
-  // Every bank pin comes from a flip-flop and is taken at the rising edge,
-  // so the falling edge sees what the bank will take.
-  always @(negedge clk_rd) begin
-    int set_index;
-    int word;
-    for (int k = 0; k < 9; k++) begin
-      if (bank_ce[k] !== 1'b1)
-        continue;
-      set_index = k / 3;
-      word = 256 * (k % 3) + int'(bank_addr[k]);
-      if (bank_we[k] === 1'b1) begin
-        set_last_word[set_index] = word;
-        continue;
-      end
-      bank_reads++;
-      if (bank_we[k] !== 1'b0 || $isunknown(bank_addr[k]) || word > set_last_word[set_index]) begin
-        bank_faults++;
-        mismatch($sformatf("read cycle %0d: set %0d bank %0d address %h (we %b) reads word %0d, past the last word captured into the set (%0d)",
-                           rd_cycle, set_index, k % 3, bank_addr[k], bank_we[k], word, set_last_word[set_index]));
-      end
-    end
-  end
-
-  // ------------------------------------------------------------------
   // fabric commands of case files
 
   task automatic run_command(input command_t cmd);
@@ -2430,11 +2389,18 @@ module itic_tb;
     case (test)
       "ahb":           run_ahb();
       "fabreset":      run_fabreset();
-      "rdreset_sweep": run_rdreset_sweep();
       "xcheck":        run_xcheck();
-      "runpair":       run_runpair();
-      "abort":         run_abort();
-      "workload", "gaps", "edges", "impulse", "runcycle", "roles", "histmax", "rdreset", "reconfig": begin
+      "handshake": begin
+        run_runpair();
+        run_abort();
+      end
+      "rdreset": begin
+        bring_up(1'b1);
+        play_case("rdreset");
+        case_mode = 1'b0;
+        run_rdreset_sweep();
+      end
+      "workload", "gaps", "edges", "impulse", "runcycle", "roles", "histmax", "reconfig": begin
         if (!$value$plusargs("case=%s", name))
           name = test;
         bring_up(1'b1);
@@ -2463,8 +2429,6 @@ module itic_tb;
         $display("FIGURE err_latency_cycles %0d", impulse_changed - impulse_cycle - TAP_TO_OUTPUT);
       end
     end
-
-    $display("itic_tb: %0d neighbour buffer reads, %0d past the last captured word", bank_reads, bank_faults);
 
     // print the verdict
     $display("itic_tb: run %s, %0d comparisons, %0d mismatches, %0d problems",

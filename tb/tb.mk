@@ -46,3 +46,21 @@ bench-4state:
 # No unknown control output after reset, in four states
 xcheck:
 	@$(MAKE) --no-print-directory bench-4state TB_RUN=xcheck
+
+# Every run again with the check of the neighbour buffer reads, which looks
+# inside the design and so stays out of the sign-off testbench. Each run must
+# end with its read count and no read past the last captured word.
+SRAM_READS_DIR := build/tb-reads
+
+.PHONY: sram-reads
+sram-reads:
+	@status=0; \
+	$(MAKE) --no-print-directory bench TB_DIR=$(SRAM_READS_DIR) \
+	  TB_SOURCES="tb/itic_sram_reads.sv $(TB_SOURCES)" || status=1; \
+	grep -h "past the last word captured" $(SRAM_READS_DIR)/test=*.log | head -3; \
+	for log in $(SRAM_READS_DIR)/test=*.log; do \
+	  grep -q "^sram reads: [0-9]* neighbour buffer reads, 0 past" $$log \
+	    || { echo "sram-reads: $$log ends without a clean read count"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] && echo "sram-reads: PASS"; \
+	exit $$status
