@@ -13,6 +13,7 @@ help:
 	@echo "make model-loop   tracking-loop figures from the reference model"
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make bench        testbench runs on the RTL (Verilator)"
+	@echo "make sram-reads   every run again with the check of the SRAM reads"
 	@echo "make xcheck       four-state run: no unknown control output after reset"
 	@echo "make synth        synthesis; make equiv proves the netlist against the RTL"
 	@echo "make place        floorplan, power grid, scan and global placement"
@@ -43,7 +44,7 @@ ci-early:
 # Whole sign-off from a clean checkout, then the project's own checks. Each
 # check runs even when one before it fails, and the target fails if any did.
 OWN_CHECKS := model-loop xcheck check-layout check-layout-bad slvt-share clocks scan-shift scan-shift-bad \
-  check-views check-views-bad
+  check-views check-views-bad sram-reads
 
 # The scan netlist is written first, because a planted fault in the sign-off
 # run starts from it. SIGNOFF_FLAGS takes --record or --release.
