@@ -2,16 +2,16 @@ name,figure,value
 itic,bench_err_latency_cycles,5
 itic,bench_latency_cycles,7
 itic,bench_samples_per_cycle,4
-itic,cell_area_um2,8665.36
+itic,cell_area_um2,8583.44
 itic,core_area_um2,26832.6
 itic,die_area_um2,27589
-itic,excepted_endpoints,4378
+itic,excepted_endpoints,4400
 itic,exceptions,26
-itic,hold_slack_ns,0.008744
+itic,hold_slack_ns,0.006811
 itic,max_delays_ns,15
 itic,period_ns,1
-itic,power_mw,60.9304
-itic,setup_slack_ns,0.027748
-itic,synth_cells,46514
-itic,timed_endpoints,46639
-itic,wire_length_um,381209
+itic,power_mw,60.8515
+itic,setup_slack_ns,0.024769
+itic,synth_cells,45466
+itic,timed_endpoints,46591
+itic,wire_length_um,370802
