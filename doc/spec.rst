@@ -428,7 +428,7 @@ Power grid
 
 Every SRAM is counted at 2.5 mW on top of its Liberty power. The sign-off
 power of the workload puts the nine SRAMs at 47.9 mW and the logic at
-13.0 mW (route-10). At 0.7 V the SRAMs draw about 68 mA, all of it through the
+13.0 mW (route-12). At 0.7 V the SRAMs draw about 68 mA, all of it through the
 east band, so the grid there sets the pitch. The limit of 3 % of 0.7 V is
 21 mV per rail.
 
@@ -447,7 +447,8 @@ The pitch of M6 and M7 comes from the drop that sign-off measured. With
 crossed each 16.72 um SRAM column, and the drop was 5.30 % (route-8). Twice
 the M6 width and twice the M7 straps bring every SRAM under an M7 strap and
 halve the resistance of both layers, and the drop fell to 1.90 % on the first
-outline (route-9) and 1.14 % (8.0 mV) on the frozen one (route-10). These
+outline (route-9) 1.14 % (8.0 mV) on the frozen one (route-10), and 1.16 % (8.1 mV) on the
+layout of the final RTL (route-12). These
 figures rest on the SRAMs' stated power and are estimates. The M8 and M9
 pitch was not varied.
 
@@ -466,3 +467,9 @@ core        115.29 x 232.74 um            26,833 um2
 
 From here on an RTL change needs a reason from a report, a review or a failing
 test, and the outline stays as it is.
+
+Three changes were made after the freeze, each for a failing directed run:
+the run-drop flag (W1), ABORT (W2) and the window's last-word compare (W4),
+with the review findings H1 to H5 of the first two (:doc:`design_review`).
+Together they reduced the netlist from 45,828 to 45,466 cells, and the
+outline was kept.
