@@ -1,280 +1,791 @@
 Banjul-ITIC integration notes
 =============================
 
-Banjul-ITIC is a flat ASAP7 hard block with a 1:2 outline, its long edge to the
-west. The equalizer and the detector abut that edge, and every data interface
-and the AHB-Lite slave have their pins there. Clocks, resets and scan are on
-the south edge. Signals use M1 to M7, and M8 and M9 carry only power, with the
-block's power pins on M9. The ports and registers are specified in
-:doc:`interface` and the floorplan in :doc:`plan`.
+Banjul-ITIC is a flat ASAP7 hard block of 117.45 by 234.90 um that cancels
+inter-track interference between the equalizer and the detector of the read
+channel. Its sample path runs on ``clk_rd`` at 1.0 GHz and its AHB-Lite slave
+on ``HCLK`` at 250 MHz. Nine ``fakeram_256x64`` SRAMs stand in two columns at
+its east edge, and all flip-flops outside the reset synchronizers are on
+scan chains. The ports and registers are specified in :doc:`interface` and the
+floorplan in :doc:`plan`.
 
-Pin order
----------
+Measured figures come from layout route-12 and from the whole sign-off run of
+that layout (``signoff run signoff/itic.toml``, report in
+``build/signoff/itic/report.json``), and each table names its run. A few
+figures that no report of route-12 gives are still those of route-10, and are
+marked so. Figures that rest on the SRAM's typical-only view, for timing or
+for power, are estimates and are marked (est.).
 
-The pin order is committed in two files, which the pin script reads and checks
-against the netlist. ``pins/west.txt`` lists the west pins from north to
-south, on M4. ``pins/south.txt`` lists the south pins from west to east, on M5.
-Bit 0 of every bus comes first in its group, which puts it at the north end on
-the west edge.
+Pins and abutment
+-----------------
 
-==============================  ================================================================  ====
-group (north to south)          ports                                                             pins
-==============================  ================================================================  ====
-sample in                       ``smp_in_valid``, ``smp_in_sync``, ``smp_in_data[0:31]``          34
-canceled sample out             ``smp_out_valid``, ``smp_out_data[0:31]``                         33
-detector error in               ``err_in_valid``, ``err_in_data[0:31]``                           33
-decisions in                    ``dec_in_valid``, ``dec_in_data[0:3]``                            5
-AHB-Lite inputs                 ``HSEL``, ``HTRANS``, ``HWRITE``, ``HSIZE``, ``HADDR``,           52
-                                ``HREADY``, ``HWDATA``
-AHB-Lite outputs                ``HREADYOUT``, ``HRESP``, ``HRDATA``                              34
-==============================  ================================================================  ====
+The block is placed with its long edge to the west, where the equalizer and
+the detector abut. Every data and AHB-Lite pin is on that edge on M4, and the
+clock, reset and scan pins are on the south edge on M5. The order is committed
+in ``pins/west.txt`` (north to south) and ``pins/south.txt`` (west to east),
+and the pin script checks it against the netlist. Bit 0 of every bus comes
+first in its group, so it lies at the north end of the group on the west edge.
 
-The south edge carries, from west to east, ``HCLK``, ``HRESETn``,
-``test_mode``, ``scan_en``, ``scan_in[0:7]``, ``clk_rd``, ``rst_rd_n`` and
-``scan_out[0:7]``, 22 pins in all, with ``clk_rd`` at the middle of the edge.
+=====================  ===============================================  ====  ===============  =================
+west group             ports, north to south                            pins  connects to      pin centres, y
+                                                                                               (um, route-10)
+=====================  ===============================================  ====  ===============  =================
+sample in              ``smp_in_valid``, ``smp_in_sync``,               34    equalizer        231.90 to 192.16
+                       ``smp_in_data[0:31]``
+canceled sample out    ``smp_out_valid``, ``smp_out_data[0:31]``        33    detector         190.96 to 152.36
+detector error in      ``err_in_valid``, ``err_in_data[0:31]``          33    detector         151.16 to 112.62
+decisions in           ``dec_in_valid``, ``dec_in_data[0:3]``           5     detector         111.42 to 106.62
+AHB-Lite inputs        ``HSEL``, ``HTRANS[0:1]``, ``HWRITE``,            52    fabric           105.42 to 43.98
+                       ``HSIZE[0:2]``, ``HADDR[0:11]``, ``HREADY``,
+                       ``HWDATA[0:31]``
+AHB-Lite outputs       ``HREADYOUT``, ``HRESP``, ``HRDATA[0:31]``        34    fabric           42.78 to 2.99
+=====================  ===============================================  ====  ===============  =================
+
+West pins are 1.200 or 1.248 um apart. The south edge carries, from west to
+east, ``HCLK``, ``HRESETn``, ``test_mode``, ``scan_en``, ``scan_in[0:7]``,
+``clk_rd``, ``rst_rd_n`` and ``scan_out[0:7]``, 22 pins from x = 2.99 um to
+x = 100.52 um at 4.608 or 4.656 um. ``clk_rd`` sits at x = 58.72 um, the
+middle of the edge. Positions are those of the LEF abstract of route-10, in
+which the signal pins are 0.024 by 0.084 um. The DEF of route-12 places every
+signal pin at the same position.
+
+Signals inside the block use M1 to M7. M8 and M9 carry only its power grid,
+in straps 1.6 um wide at a 21.6 um pitch, and ``VDD`` and ``VSS`` each have
+six pin shapes on M9 that run the full height of the block. Route the top
+over the block only around those straps.
 
 Port timing
 -----------
 
-The port budgets come from the locked limits in
-``signoff/itic.limits.toml``. Delays are given as minimum and maximum, in ns,
-against the clock of the port, and are measured from the mean clock arrival
-at the block's port registers. Every port is driven by a
-``BUFx2_ASAP7_75t_R`` and loaded with 4 fF.
+Port budgets are minimum and maximum delays in ns against the clock of the
+port. They are measured from the mean clock arrival at the block's own port
+registers, not from its clock pin. Every port is driven by a
+``BUFx2_ASAP7_75t_R`` and loaded with 4 fF. The budgets of the data and
+AHB-Lite ports are locked in ``signoff/itic.limits.toml``, and those of the
+scan ports are added in ``signoff/itic.toml``.
 
-=============================  =========  ==============  ===============
-ports                          clock      input delay     output delay
-=============================  =========  ==============  ===============
-``smp_in_*``                   clk_rd     0.0 / 0.4
-``smp_out_*``                  clk_rd                     0.0 / 0.4
-``err_in_*``, ``dec_in_*``     clk_rd     0.0 / 0.5
-AHB-Lite inputs                clk_fab    0.0 / 2.0
-AHB-Lite outputs               clk_fab                    0.0 / 2.0
-=============================  =========  ==============  ===============
+=====  =================================  =======  ===========  ============  ======================
+mode   ports                              clock    input        output        from
+=====  =================================  =======  ===========  ============  ======================
+func   ``smp_in_*``                       clk_rd   0.0 / 0.4                  limits
+func   ``smp_out_*``                      clk_rd                0.0 / 0.4     limits
+func   ``err_in_*``, ``dec_in_*``         clk_rd   0.0 / 0.5                  limits
+func   AHB-Lite inputs                    clk_fab  0.0 / 2.0                  limits
+func   AHB-Lite outputs                   clk_fab               0.0 / 2.0     limits
+func   ``scan_in[0:6]``,                  clk_rd   0.0 / 0.5    0.0 / 0.5     ``signoff/itic.toml``
+       ``scan_out[0:6]``
+func   ``scan_in[7]``, ``scan_out[7]``    clk_fab  0.0 / 0.5    0.0 / 0.5     ``signoff/itic.toml``
+shift  ``scan_in[0:6]``,                  clk_rd   0.0 / 4.0    0.0 / 4.0     ``signoff/itic.toml``
+       ``scan_out[0:6]``
+shift  ``scan_in[7]``, ``scan_out[7]``    clk_fab  0.0 / 4.0    0.0 / 4.0     ``signoff/itic.toml``
+=====  =================================  =======  ===========  ============  ======================
 
-``clk_rd`` has a period of 1.0 ns and ``clk_fab`` (on ``HCLK``) 4.0 ns. Setup
-uncertainty is 30 ps on ``clk_rd`` and 100 ps on ``clk_fab``, and hold
-uncertainty is 8 ps on both. The table applies in the functional mode. The
-scan ports take their budgets from ``signoff/itic.toml``, on the clock of
-their chain (``clk_rd`` for chains 0 to 6, ``clk_fab`` for chain 7).
+Clocks, resets, ``test_mode`` and ``scan_en`` have no delay budget. In the
+functional mode ``scan_en`` and ``test_mode`` are held at 0. ``rst_rd_n`` and
+``HRESETn`` are bounded to 1.0 ns into their synchronizers, and the path from
+``HRESETn`` to ``HREADYOUT`` to 4.0 ns with the 2.0 ns output budget included.
+The shift mode is described under `Scan test`_.
 
-=============================  =====  ==============  ===============
-scan ports                     mode   input delay     output delay
-=============================  =====  ==============  ===============
-``scan_in*``, ``scan_out*``    func   0.0 / 0.5       0.0 / 0.5
-``scan_in*``, ``scan_out*``    shift  0.0 / 4.0       0.0 / 4.0
-=============================  =====  ==============  ===============
+The clock arrival that the budgets count from is given below. It is the
+block's insertion delay from its clock pin to the mean of its port registers.
 
-In scan shift both clocks run at 10.0 ns. The tester must hold the
-functional inputs still through shift, and the functional outputs are bounded
-to one shift period only. Clocks, resets and ``test_mode`` have no delay
-budget in either mode.
+=====================================  ========  ========  ========  ========
+figure (report.json name)              SS        TT        FF        run
+=====================================  ========  ========  ========  ========
+clk_rd mean arrival                    278.4 ps  204.4 ps  162.8 ps  route-12
+(``clock_arrival_clk_rd_func_*_ns``)
+clk_fab mean arrival                   145.7 ps  107.6 ps  86.1 ps   route-12
+(``clock_arrival_clk_fab_func_*_ns``)
+clk_rd port register skew              8.4 ps    8.5 ps    7.7 ps    route-12
+clk_fab port register skew             0.8 ps    1.0 ps    1.1 ps    route-12
+=====================================  ========  ========  ========  ========
 
-Every stream port is registered next to the pin, and the AHB-Lite slave
-registers its write check, so no path runs from ``HWDATA`` to ``HRESP``.
-``HREADYOUT`` also follows ``HRESETn`` directly (see `Resets`_).
+Hold at the ports
+~~~~~~~~~~~~~~~~~
 
-The routed design (route-7) measured the clock figures below, from the
-parasitics that sign-off extracts, with each corner timed alone.
+Every input budget has a minimum of 0.0 ns (the lower ``input_ns`` of each
+``[[timing.port]]`` in the limits). Data at an input pin therefore may change
+no sooner than the mean clock arrival at the port registers, which comes
+162.8 ps (FF) to 278.4 ps (SS) after the edge at ``clk_rd`` and 86.1 ps to
+145.7 ps after the edge at ``HCLK``. You meet this in one of two ways. You
+either give the block's ``clk_rd`` and ``HCLK`` pins these insertion delays in
+the top's clock tree, so that the launching registers of the equalizer, the
+detector and the AHB-Lite master are balanced with the block's port
+registers, or you add delay on each input until its earliest change follows
+the clock edge at the block's pin by at least the insertion delay of that
+corner.
 
-=======================  ==========  ==========  ==========
-figure                   SS          TT          FF
-=======================  ==========  ==========  ==========
-clk_rd mean arrival      275.5 ps    203.2 ps    163.2 ps
-clk_rd port skew         5.0 ps      4.5 ps      4.9 ps
-clk_fab port skew        0.9 ps      0.9 ps      1.0 ps
-=======================  ==========  ==========  ==========
+Within that budget the block holds the margins below, with the 8 ps hold
+uncertainty and the skew of its own port registers included. Outputs are
+budgeted with a 0.0 ns minimum too, and each changes no sooner than its
+output hold slack after the mean arrival. A receiving register in the top
+needs hold delay only if its clock edge, plus its hold time, comes later than
+the block's port registers by more than that slack and its wire delay.
 
-The register skew is 13.9 ps and the clock slew at most 30.8 ps at TT. ``make clocks`` reports the latency and skew of the final design again.
+=========================  =====================  ====================  ========
+ports                      worst setup slack, SS  worst hold slack, FF  run
+=========================  =====================  ====================  ========
+``smp_in_*``               +135.0 ps              +20.5 ps              route-12
+``err_in_*``               +132.4 ps              +17.4 ps              route-12
+``dec_in_*``               +236.9 ps              +15.2 ps              route-12
+AHB-Lite inputs            +727.5 ps              +11.8 ps              route-12
+``smp_out_*``              +278.3 ps              +65.4 ps              route-12
+AHB-Lite outputs           +1,442.9 ps            +87.0 ps              route-12
+``scan_in*``, func         +264.4 ps              +6.8 ps               route-12
+``scan_out*``, func        +209.1 ps              +62.6 ps              route-12
+``HRESETn`` to             +1,762.1 ps                                  route-12
+``HREADYOUT``
+=========================  =====================  ====================  ========
 
-Resets
-------
+These slacks are taken from the sign-off timing reports of the run
+(``build/signoff/itic/timing/``), per port group. Each is the worst of the
+paths that start or end at a port of the group.
 
-Each domain has its own reset input and its own synchronizer. Assertion is
-asynchronous, release comes two edges of the domain's own clock later, and
-``test_mode`` bypasses the synchronizer in scan test. The flip-flops behind it
-are reset synchronously, so the domain's clock must run while its reset is
-low. Release each reset only with its clock running, and release ``HRESETn``
-from a flip-flop on ``HCLK``, because the AHB-Lite slave reads it directly as
-well. The outcome of every reset case is tabled in :doc:`interface`, Resets.
+Clocks and resets
+-----------------
 
-When ``rst_rd_n`` alone is asserted, the frame in progress ends. Taps, loops,
-the role index and the sets' complete flags are cleared, the read domain
-drops its configuration copy, and ACTIVE falls. Stream inputs are ignored and
-``smp_out_valid`` is 0 from the assertion until two ``clk_rd`` edges after
-release. The fabric keeps its registers, sets RD_RESET in STATUS and ends an
-open snapshot request with SNAP_INVALID. A snapshot that completed before the
-reset stays readable, and the EVENTS counts go on, because neither the
-snapshot bank nor the event toggles are cleared by a read reset. With RUN
-still 1 the read domain copies the configuration again. Because every set has
-lost its complete flag, each side stays disabled (UP_STALE or LO_STALE) until
-its set has been captured again, so cancellation resumes only after the
-neighbour tracks have been read once more.
+=======  =======  ============  =============  ===========  ===========
+clock    port     period,       period,        setup        hold
+                  func          shift          uncertainty  uncertainty
+=======  =======  ============  =============  ===========  ===========
+clk_rd   clk_rd   1.0 ns        10.0 ns        30 ps        8 ps
+clk_fab  HCLK     4.0 ns        10.0 ns        100 ps       8 ps
+=======  =======  ============  =============  ===========  ===========
 
-When ``HRESETn`` alone is asserted, the registers return to their reset values
-and RUN is 0. The read domain finishes its current frame on the copy it holds
-and then stops. While ``HRESETn`` is low, ``HREADYOUT`` is 1 and any transfer
-in progress is abandoned. A transfer whose address phase falls in the first
-cycle after release is taken and held with wait states until the synchronized
-reset has released. A write there has two wait states, and a write one cycle
-later the usual one (the ``fabreset`` run checks both). The synchronized
-ACTIVE resets to 1, so configuration writes and RUN = 1 are refused for about
-three ``HCLK`` cycles, until the real value has crossed.
+The two clocks are asynchronous. On route-12 the register skew is 14.0 ps and
+the clock slew at most 31.6 ps at TT. ``make clocks`` reports the latency and
+skew of the final design again.
+
+Each domain has its own reset synchronizer. Assertion is asynchronous, and
+release follows two edges of the domain's own clock. The flip-flops behind it
+reset synchronously, so the domain's clock must run while its reset is low.
+``test_mode`` bypasses both synchronizers in scan test.
+
+Bring the block up as follows, which is the sequence that the testbench uses
+in each run:
+
+#. Start ``clk_rd`` and ``HCLK`` with ``rst_rd_n`` and ``HRESETn`` low.
+#. Hold both resets low together for at least four ``HCLK`` cycles. The frame
+   event toggles clear only while both domains are in reset.
+#. Release ``HRESETn`` from a flip-flop on ``HCLK``. The AHB-Lite slave reads
+   ``HRESETn`` directly to hold ``HREADYOUT`` high, so a release off the
+   ``HCLK`` edge would reach the bus unsynchronized.
+#. Release ``rst_rd_n``. Its synchronizer times the release.
+#. Read STATUS until ACTIVE is 0 before the first configuration write.
+
+A transfer whose address phase falls in the first ``HCLK`` cycle after
+``HRESETn`` rises is taken and held with wait states until the synchronized
+reset releases, so a write there has two wait states and a write one cycle
+later the usual one. The synchronized ACTIVE resets to 1, and configuration
+writes and RUN = 1 are refused with ERROR for about three ``HCLK`` cycles,
+until the real value has crossed. A read reset that overlaps a fabric reset
+does not set RD_RESET, so RD_RESET reads 0 after power-up.
+
+Either reset can also be asserted alone. :doc:`interface`, Resets, tables
+all cases, and the two that matter for integration are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - reset
+     - effect
+     - first access after it
+   * - ``rst_rd_n`` alone
+     - The frame in progress ends. Taps, loops, the role index and the sets'
+       complete flags clear, the configuration copy is dropped and ACTIVE
+       falls. Stream inputs are ignored and ``smp_out_valid`` is 0 from the
+       assertion until two ``clk_rd`` edges after release. The fabric keeps
+       its registers, sets RD_RESET and ends an open snapshot request with
+       SNAP_INVALID. A completed snapshot stays readable and EVENTS goes on
+       counting, and a frame cut short has its start counted and no end.
+     - If ``rst_rd_n`` is low in cycles c to c+n-1, inputs of cycle c+n+2
+       are the first taken (:doc:`spec`, Read-domain reset timing). With
+       RUN still 1 the read domain copies the configuration in the first
+       cycle out of reset, but each side stays disabled (UP_STALE or
+       LO_STALE) until its set has been captured again. Write 1 to RD_RESET
+       to clear it, and request a new snapshot if the open one ended invalid.
+   * - ``HRESETn`` alone
+     - The registers return to their reset values and RUN is 0. The read
+       domain finishes its current frame on the copy it holds and then stops.
+       While ``HRESETn`` is low, ``HREADYOUT`` is 1 and a transfer in
+       progress is abandoned with nothing written.
+     - As at power-up. Read STATUS until ACTIVE is 0, write the
+       configuration again, then CTRL with RUN = 1.
+
+Note that ``smp_out_valid`` falls as soon as ``rst_rd_n`` falls, and that
+``HREADYOUT`` rises and ``HRESP`` falls as soon as ``HRESETn`` falls, without
+waiting for a clock edge. The detector and the AHB-Lite master must not
+sample them in that cycle, for example by being reset together with the
+block.
 
 Clock-domain crossings
 ----------------------
 
-``clk_rd`` and ``clk_fab`` are asynchronous. Every path between them is
-constrained with ``set_max_delay -ignore_clock_latency`` of 1.0 ns and
-``set_false_path -hold``, so the bits of one crossing arrive within 1.0 ns of
-each other. The table follows the ``[[crossing]]`` entries of
-``signoff/itic.toml``, one row per signal or group, and gives the scheme of
-that entry. The classes are those of *CDC classification: finding classes,
-severity and typical fixes* (the finding-class table), and the verdicts (fix,
-waive with evidence, or accept with a reason) follow *CDC & RDC course,
-Capstone: Sign Off a Multi-clock Peripheral*, "Classify the Report"
-(Severity, Common pitfall and Answer key). No crossing is left for a fix.
-The sign-off crossing check reads the same entries. See the README for its
-current result.
+Every path between ``clk_rd`` and ``clk_fab`` is bounded with
+``set_max_delay -ignore_clock_latency`` of 1.0 ns and ``set_false_path
+-hold`` (``constraints/func.sdc``), so the bits of one crossing arrive within
+1.0 ns of each other. Each crossing below is classified by the finding-class
+table of *CDC classification: finding classes, severity and typical fixes*,
+and its verdict follows *CDC & RDC course, Capstone: Sign Off a Multi-clock
+Peripheral*, "Classify the Report" (sections Severity, Common pitfall and
+Answer key). The sign-off crossing check reads the ``[[crossing]]`` entries of
+``signoff/itic.toml``. On route-12 it found 1,169 crossings, all under
+an entry, but it checks structure only, so the stability of the data rests on
+the testbench runs named in the table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 25 17 43
+   :widths: 17 22 15 12 34
 
    * - crossing
-     - structure (scheme)
-     - class and verdict
-     - reason
+     - structure
+     - class
+     - verdict
+     - reason and evidence
    * - RUN, fabric to read (``u_regs.run``)
      - ``itic_sync`` in ``clk_rd`` without reset, fed straight from the CTRL
-       flip-flop (synchroniser)
-     - synchronized single-bit level, accept
-     - RUN is a register output with no logic before the synchronizer. It
-       changes at most once per AHB write, and every write has a wait state,
-       so it holds for at least 8 ns. The synchronizer has no reset, so that
+       flip-flop
+     - single-bit level, synchronized
+     - accept, confirmed negative
+     - No logic before the synchronizer. Every write has a wait state, so a
+       RUN value holds for at least 8 ns. The synchronizer has no reset, so
        RUN is known in the first cycle after a read-domain reset.
+   * - ABORT, fabric to read (``u_regs.abort``, CTRL bit 3)
+     - its own ``itic_sync`` in ``clk_rd`` without reset, fed straight from
+       the CTRL flip-flop, as RUN
+     - single-bit level, synchronized
+     - accept, confirmed negative
+     - No logic before the synchronizer. ABORT holds until the next accepted
+       CTRL write, at least 8 ns. A frame that starts before ABORT has
+       crossed is not missed, because STATUS.ACTIVE reads 1 for four ``HCLK``
+       cycles after the write. The abort part of the handshake run sweeps a
+       sync across the write.
    * - ACTIVE, read to fabric (``u_ctrl.active``)
-     - ``itic_sync`` in ``clk_fab``, reset value 1 (synchroniser)
-     - synchronized single-bit level, accept
-     - ACTIVE is a register output. The fabric uses it to refuse writes and
-       shows it in STATUS. The reset value 1 makes a fabric reset refuse
-       writes until the real value has crossed. Between back-to-back frames
-       ACTIVE can be low for only a few ``clk_rd`` cycles, which the fabric
-       may miss. The case in which that matters is W1 in
-       :doc:`design_review`.
+     - ``itic_sync`` in ``clk_fab``, reset value 1
+     - synchroniser misuse considered (a low between back-to-back frames can
+       be shorter than ``HCLK``)
+     - accept with a reason
+     - The fabric uses ACTIVE only to refuse writes and to show it in STATUS,
+       so a missed low only refuses writes that could have been taken. Frame
+       events travel by toggles instead. Because the fabric's copy lags, a
+       RUN = 1 write can be accepted just after a frame has started, and the
+       run-drop flag makes it act from the next frame (W1 under `Known
+       weaknesses`_).
    * - snapshot request, fabric to read (``u_regs.snap_req``)
-     - toggle in ``clk_fab`` on each accepted SNAP write, ``itic_sync`` and
-       an edge detector in ``clk_rd`` (synchroniser)
-     - event carried by a toggle, accept
-     - A SNAP write is refused while SNAP_BUSY is 1, so the toggle changes at
-       most once per handshake. The read domain loads no snapshot while its
-       read-reset flag is up, and its acknowledge follows the synchronized
-       request in every cycle, so a request left over from before a read
-       reset is absorbed unanswered.
-   * - snapshot acknowledge, read to fabric (``u_cdc.ack_rd``)
-     - toggle in ``clk_rd`` set at the bank load, ``itic_sync`` without
-       reset and two more ``HCLK`` stages in ``clk_fab`` (synchroniser)
-     - event carried by a toggle, accept. Reconvergence with the read-reset
-       flag, accept with the skew bound
-     - A read reset clears the acknowledge and raises the flag at one
-       ``clk_rd`` edge. The two synchronizers can resolve one ``HCLK`` cycle
-       apart, so the two added stages make the flag always arrive first, and
-       the fabric completes no snapshot while it handles a read reset. After
-       a fabric reset the acknowledge must differ from the request once
-       before it can complete one, because an answer to the cleared request
-       can still be on its way. Evidence: the rdreset_sweep run, which moves
-       read resets of 1 to 3 cycles across the ``HCLK`` phase, and the
-       snapshot check of the fabreset run.
-   * - frame start and frame end, read to fabric (``u_cdc.start_toggle``,
+     - toggle in ``clk_fab``, ``itic_sync`` and edge detector in ``clk_rd``
+     - event carried by a toggle
+     - accept
+     - A SNAP write is refused while SNAP_BUSY is 1, so the toggle changes
+       once per handshake. A request left over from before a read reset is
+       absorbed unanswered.
+   * - snapshot acknowledge, read to fabric (``u_cdc.ack_rd``), with the
+       read-reset flag
+     - toggle in ``clk_rd``, ``itic_sync`` without reset and two more
+       ``HCLK`` stages
+     - reconvergence with the read-reset flag
+     - accept with a proven bound
+     - A read reset clears the acknowledge and raises the flag at one edge.
+       The two added stages make the flag arrive first, so no snapshot
+       completes during a read reset. The sweep part of the rdreset run
+       (resets of 1 to 3 cycles across the ``HCLK`` phase) and the fabreset
+       snapshot check show it.
+   * - frame start and end, read to fabric (``u_cdc.start_toggle``,
        ``u_cdc.end_toggle``)
-     - one toggle each in ``clk_rd``, ``itic_sync`` without reset and an
-       edge detector in ``clk_fab``, counted in EVENTS (synchroniser)
-     - event carried by a toggle, accept
-     - Frames start at least about 76 ``clk_rd`` cycles apart (one group,
-       the 7-cycle pipeline, 64 cycles of drain and the arming), so each
-       toggle level lasts many ``HCLK`` periods and no edge is lost. The
-       toggles are cleared only while both domains are in reset, so a reset
-       of one domain alone makes no false edge. The edge detectors follow
-       the levels through a fabric reset and count only outside it.
-   * - read-reset flag, read to fabric (``u_cdc.rd_flag``), and its
-       acknowledge, fabric to read (``u_cdc.flag_ack``)
-     - flag set in ``clk_rd`` during reset, held for 32 cycles after release
-       and until the acknowledge has crossed back. ``itic_sync`` in each
-       direction (synchroniser)
-     - reset crossing closed by a handshake, accept
-     - The flag is held until the fabric acknowledges it, so a read reset
-       shorter than one ``HCLK`` period is still seen. RD_RESET in STATUS
-       records it until software clears it. The flag's synchronizer in
-       ``clk_fab`` has no reset, so a read reset that overlaps a fabric
-       reset is acknowledged without being reported.
+     - one toggle each, ``itic_sync`` without reset and edge detector in
+       ``clk_fab``
+     - event carried by a toggle
+     - accept
+     - Frames start about 76 ``clk_rd`` cycles apart at the least, so each level
+       lasts many ``HCLK`` periods. The toggles clear only with both domains
+       in reset, so a reset of one domain makes no false edge.
+   * - read-reset flag and its acknowledge (``u_cdc.rd_flag``,
+       ``u_cdc.flag_ack``)
+     - flag held 32 cycles after release and until the acknowledge returns,
+       ``itic_sync`` each way
+     - reset event stretched into a handshake
+     - accept
+     - A read reset shorter than one ``HCLK`` period is still seen. The
+       flag's synchronizer has no reset, so a read reset that overlaps a
+       fabric reset is acknowledged without being reported.
    * - configuration copy, fabric to read (``u_regs.frame_len``,
        ``err_lag``, ``dec_lag``, ``gains``, ``role_len``, ``roles``,
        ``lock_thr``, ``role_restart``, ``tap_clear`` to ``u_cdc.copy_*``)
-     - sampled without a synchronizer by the read domain's copy registers,
-       whose load is qualified by the synchronized RUN with no frame active
-       and no copy held (qualified)
-     - multi-bit crossing without a protocol, waived with evidence as a
-       qualified, quasi-static crossing ("Classify the Report", Common
+     - sampled without a synchronizer by copy registers whose load is
+       qualified by the synchronized RUN
+     - multi-bit crossing without a protocol
+     - waive with evidence, quasi-static ("Classify the Report", Common
        pitfall)
-     - Written reason. Configuration is written only while RUN = 0 and the
-       synchronized ACTIVE = 0, and ROLE_RESTART and TAP_CLEAR are written
-       in the same write as RUN. The read domain copies only while the
-       synchronized RUN is 1, with no frame active and no copy held. The
-       copy follows a RUN = 1 write within about 3 ns (1.0 ns of path and two
-       ``clk_rd`` edges), and no write can change a field sooner than 8 ns
-       after it, so the sampled values have been stable for longer than the
-       1.0 ns skew bound.
-       Evidence: the fabreset, reconfig and runcycle runs and the max-delay
-       constraint. The reason no longer holds if a configuration field is
-       ever written with RUN = 1 or read by the read domain outside the copy.
+     - Configuration registers are written only while RUN = 0 and the
+       synchronized ACTIVE = 0, and the read domain copies only with the
+       synchronized RUN at 1, no frame active, no copy held and no prefetch
+       in flight. The copy follows a RUN = 1 write by about 3 ns, or follows
+       the end of a frame in which RUN = 0 was seen. Only CTRL can change
+       near the second kind of copy, so ROLE_RESTART and TAP_CLEAR are the
+       only fields at risk, and the restart rule under `Programming`_ covers
+       them. The fabreset, reconfig and runcycle runs, the runpair part of
+       the handshake run and the 1.0 ns bound are the evidence. The waiver
+       lapses if a configuration field is ever written with RUN = 1 or read
+       outside the copy.
    * - snapshot bank, read to fabric (``u_ctrl.snap_*`` to
        ``u_ahb.HRDATA``)
-     - taps, offset, frequency and state of both sides loaded at one
-       ``clk_rd`` edge behind a clock gate, without reset, and read by the
-       fabric only while SNAP_VALID is 1 (qualified)
-     - multi-bit data qualified by a handshake, waived with evidence
-     - The bank loads only on a request, and SNAP_VALID is set only from the
-       synchronized acknowledge matching the request, after the load. The
-       bank therefore holds still whenever the fabric can read it, until the
-       next request, which first sets SNAP_BUSY and makes the words read 0.
-       The bank has no reset and its gate does not open on reset, so a
-       read-domain reset leaves a completed snapshot readable. Evidence: the
-       workload, roles and rdreset_sweep runs.
+     - loaded at one ``clk_rd`` edge behind a clock gate, without reset, and
+       read only while SNAP_VALID is 1
+     - multi-bit data under a handshake
+     - waive with evidence
+     - SNAP_VALID is set only from the synchronized acknowledge, after the
+       load, and the next request first sets SNAP_BUSY, which makes the
+       words read 0. The bank holds still whenever it can be read, as the
+       workload, roles and rdreset runs show.
    * - ``rst_rd_n`` and ``HRESETn``
-     - ``itic_rst_sync`` in each domain: asynchronous assertion, release
-       after two edges of the domain's clock, bypassed by ``test_mode``
-       (reset)
-     - reset synchronizer present, accept as a confirmed negative ("Classify
-       the Report", Answer key)
-     - This is the structure that the "Reset crossing" class asks for. The
-       synchronizer flip-flops are not scanned, and no scan chain ends on
+     - ``itic_rst_sync`` in each domain
+     - reset crossing
+     - accept, confirmed negative (Answer key)
+     - Asynchronous assertion and release after two edges of the domain's
+       clock is the structure that the class asks for. The synchronizer
+       flip-flops are not scanned.
+   * - fabric reset into the read domain (``u_rst_fab.stage2``)
+     - ``itic_sync`` without reset in ``clk_rd``
+     - reset crossing
+     - accept
+     - Synchronized in the destination. It only clears the event toggles
+       while the read domain is in reset too, which happens at power-up.
+   * - ``HRESETn`` to ``HREADYOUT``
+     - combinational, no flip-flop (no ``[[crossing]]`` entry, because no
+       register captures it)
+     - reset crossing
+     - waive with evidence
+     - ``HRESETn`` is released on an ``HCLK`` edge, and the path is bounded to
+       4.0 ns with the output budget. The fabreset run releases ``HRESETn``
+       0.1 ns after an ``HCLK`` edge and checks the response. The waiver lapses
+       if the reset controller releases ``HRESETn`` off the edge.
+   * - ``test_mode`` bypass of both reset synchronizers, shift mode
+     - reset ports drive their domains directly (entry of scheme
+       ``other``)
+     - test-only structure
+     - accept out of scope (Answer key)
+     - The shift constraints hold both resets inactive and bound them to one
+       10 ns period. The sign-off lists this entry without verifying it, and
+       it does not search the shift mode.
+
+Power and IR drop
+-----------------
+
+Power comes from the activity of the workload run (three frames of 10,240
+groups, both sides active in the last), at TT on the extracted wires. The
+activity was simulated without cell delays, so glitch power is left out. Each
+SRAM is counted at its Liberty power plus the 2.5 mW of the limits. The IR
+drop is static, with ideal supplies on the six M9 pin shapes of each rail.
+
+=========================================  ===================  ========
+figure                                     value                run
+=========================================  ===================  ========
+total power (est.)                         60.85 mW             route-12
+nine SRAMs (est.)                          47.89 mW             route-12
+clock network                              2.05 mW              route-12
+sequential cells                           5.58 mW              route-12
+combinational cells                        5.33 mW              route-12
+leakage, included above                    1.22 mW              route-12
+workload energy over 31,603.5 ns (est.)    1,923.1 nJ           route-12
+supply current at 0.7 V (est.)             about 87 mA          route-12
+static IR drop, VDD (est.)                 1.163 % (8.14 mV)    route-12
+static IR drop, VSS (est.)                 1.039 % (7.27 mV)    route-12
+=========================================  ===================  ========
+
+The worst point of each rail lies at an SRAM of set 2
+(``u_nbuf.g_set[2].g_bank[0]`` for VDD and ``g_bank[1]`` for VSS, route-12),
+because the SRAMs draw most of the current.
+
+Drops in the hierarchy add, so the block's drop comes out of the chip's 3 %.
+The block spends 1.163 % on VDD, 39 % of the budget, and 1.039 % on VSS,
+35 % of it. That leaves the top 1.837 % (12.9 mV at 0.7 V) on VDD and
+1.961 % (13.7 mV) on VSS between the supply and the block's M9 pins. The
+block's own limit (``ir_drop_pct = 3``) is the whole chip budget, so it does
+not keep the top's share by itself. Plan the top's grid on the measured
+figures, and note that they are estimates.
+
+Scan test
+---------
+
+Every flip-flop but the four of the reset synchronizers is a scan flip-flop.
+The chains were stitched after placement. Chains 0 to 6 cut the read domain
+into strips from west to east, and chain 7 holds the fabric domain. No chain
+crosses a domain or ends on the first stage of a synchronizer.
+
+=====  =======  ===============  ================  =====  ========  ========
+chain  clock    in               out               flops  polarity  run
+=====  =======  ===============  ================  =====  ========  ========
+0      clk_rd   ``scan_in[0]``   ``scan_out[0]``   1,575  inverted  route-12
+1      clk_rd   ``scan_in[1]``   ``scan_out[1]``   1,576  true      route-12
+2      clk_rd   ``scan_in[2]``   ``scan_out[2]``   1,576  true      route-12
+3      clk_rd   ``scan_in[3]``   ``scan_out[3]``   1,576  true      route-12
+4      clk_rd   ``scan_in[4]``   ``scan_out[4]``   1,576  true      route-12
+5      clk_rd   ``scan_in[5]``   ``scan_out[5]``   1,576  true      route-12
+6      clk_rd   ``scan_in[6]``   ``scan_out[6]``   1,576  true      route-12
+7      HCLK     ``scan_in[7]``   ``scan_out[7]``     202  true      route-12
+=====  =======  ===============  ================  =====  ========  ========
+
+An inverted chain delivers the complement of the bits shifted in. The
+lengths are those of the placement check (``make check-layout``), and the
+polarity that of the chain trace of the routed netlist. ``make scan-shift``
+traces the chains, prints these figures and shifts through all chains in
+simulation.
+
+=============  ======================================================================
+port           use
+=============  ======================================================================
+``test_mode``  1 through scan test. The reset synchronizers are bypassed, so
+               ``rst_rd_n`` and ``HRESETn`` act directly on their domains.
+``scan_en``    1 to shift. It also drives the test enable of the clock gates.
+=============  ======================================================================
+
+``scan_en`` reaches its 11,300 pins through a tree of 318 buffers and
+inverters in 7 levels, which ``flow/scan_tree.tcl`` builds after placement
+and scan stitching and keeps out of repair (``runs/scan-tree.rst``). On
+route-12 the flow's final report gives a worst ``scan_en`` slew of 92.2 ps
+and an insertion delay of 368.2 to 455.2 ps, both at the worst corner.
+
+The shift mode (``constraints/shift.sdc``) runs both clocks at 10.0 ns with
+``scan_en`` and ``test_mode`` at 1. The tester holds the functional inputs at
+0 and both resets inactive through shift. The functional outputs toggle with
+shift data and are bounded only to one shift period, with no hold check, and
+the paths between the clocks are bounded to 10 ns. On route-12 the shift mode
+has a worst setup slack of +5,639.4 ps (SS, into ``scan_out[7]``) and a worst
+hold slack of +6.8 ps (FF, from ``scan_in[6]``).
+
+Capture has no mode of its own. Its data paths are the functional ones, timed
+at 1.0 ns with ``scan_en`` at 0, while the reset ports, which drive the
+flip-flops directly with ``test_mode`` at 1, are timed only in the shift mode
+at 10 ns. No test patterns have been generated, so fault coverage is not
+measured.
+
+Programming
+-----------
+
+CTRL (0x004) controls the run. Its bits reset to 0.
+
+===  ==============  ===============================================================
+bit  field           effect
+===  ==============  ===============================================================
+0    RUN             1 runs frames on the read domain's copy of the configuration
+1    ROLE_RESTART    at the copy, sets the role index to 0
+2    TAP_CLEAR       at the copy, clears the taps of both sides
+3    ABORT           1 ends the current frame early and starts no other, written only
+                     with RUN = 0, and kept until the next accepted CTRL write
+===  ==============  ===============================================================
+
+Configuration registers are written only while RUN is 0 and ACTIVE is 0, and
+other writes to them are refused with ERROR. Start a run by writing CTRL with
+RUN = 1. ROLE_RESTART and TAP_CLEAR act only when the read domain copies the
+configuration, and the copy takes them from the last CTRL write, so write both
+bits as you need them with every RUN = 1. A CTRL write with RUN = 1 is refused
+with ERROR while ACTIVE is 1, and also when it sets ROLE_RESTART or TAP_CLEAR
+while RUN is already 1, because no copy follows it. To change the
+configuration, write CTRL = 0, read STATUS until ACTIVE is 0 (the current
+frame runs to its end on its copy), write the configuration and write CTRL
+with RUN = 1 again.
+
+A RUN = 0 that the read domain sees while it holds a copy always drops that
+copy, at the end of the current frame if one is active. Every CTRL write has a
+wait state, so a RUN = 0 holds for at least 8 ns and is always seen. The copy
+is dropped even when RUN is 1 again before the frame ends, which happens when
+RUN = 0 and RUN = 1 are written just as a sync starts a frame, before ACTIVE
+has risen. The read domain then takes a new copy after the frame end, with the
+ROLE_RESTART and TAP_CLEAR of the last CTRL write, before the next frame can
+start. A sync that arrives while the read domain sees RUN = 0 starts no frame
+and sets SYNC_MISSED.
+
+To end a frame that will not end by itself, abort it:
+
+#. Write CTRL = 0x8 (ABORT = 1, RUN = 0). The write is accepted also while
+   ACTIVE is 1. A CTRL write with ABORT = 1 and RUN = 1 is refused with ERROR.
+#. Read STATUS until ACTIVE is 0, which takes at most about 80 ``clk_rd``
+   cycles after the write. ACTIVE reads 1 for four ``HCLK`` cycles after the
+   write, so that a frame which started just before the read domain saw ABORT
+   is not missed. The frame takes no further groups, drains for 70 cycles so
+   that the errors of the groups already taken still adapt, and ends as usual.
+   EVENTS counts its end, the role index steps and the configuration copy is
+   dropped.
+#. Write the configuration as needed, then CTRL with RUN = 1 and ABORT = 0,
+   with ROLE_RESTART and TAP_CLEAR as you need them.
+
+ABORT keeps its value until the next accepted CTRL write. While the read
+domain sees it, no frame starts and a sync sets SYNC_MISSED, and groups after
+the abort pass with both estimates 0. An abort clears no taps, loop states,
+role index or complete flags. If the aborted frame's capture had not
+completed, its set stays incomplete, so a side that reads that set is
+disabled (UP_STALE or LO_STALE) until the set has been captured again. A
+read-domain reset also ends the frame, and it clears all of these.
+
+Known weaknesses
+----------------
+
+W1 to W4 are the weaknesses found in the finished design
+(:doc:`design_review`). W1, W2 and W4 are fixed, and W3 has no design change.
+The others are the residual behaviour listed in the README and in
+:doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 32 26
+
+   * - id
+     - weakness
+     - programming rule
+     - evidence
+   * - W1
+     - RUN = 0 and RUN = 1 written within the few nanoseconds before a sync
+       starts a frame got OKAY, but the read domain kept its copy, so a
+       ROLE_RESTART or TAP_CLEAR in the second write did not act. Fixed by the
+       run-drop flag, which drops the copy at the frame end and takes it again
+       with the last CTRL write.
+     - Write ROLE_RESTART and TAP_CLEAR with every RUN = 1 (`Programming`_).
+       A pair accepted as a frame starts acts from the next frame.
+     - handshake run, runpair part, which fails on the frozen RTL
+       (``runs/w1-w2-frozen.rst``). Fault ``run_drop_lost`` caught
+       (sign-off, route-12).
+   * - W2
+     - The decisions of a frame stop before FRAME_LEN groups have been
+       captured. The frame stays active, no further frame starts and
+       configuration writes are refused. Fixed by ABORT.
+     - If ACTIVE stays 1 after the sector has passed, follow the abort
+       procedure under `Programming`_.
+     - handshake run, abort part, which fails on the frozen RTL. Fault
+       ``abort_ignored`` caught (sign-off, route-12).
+   * - W3
+     - The window's prefetch flag (``u_up.u_window.fetching``) stuck at 1
+       survives mutation. Its extra reads go past the frame, where the mask
+       sets every A[p] to 0, so they reach no output that the testbench
+       compares.
+     - None. The gap is in verification, and nothing is seen at the ports.
+     - ``make sram-reads``, and the fault ``prefetch_stuck`` caught
+       (sign-off, route-12). Sign-off's mutants check still counts the
+       mutant as a survivor (control mutants 19 of 20, route-12).
+   * - W4
+     - The window took the last word to fetch from the capture length one
+       cycle after the arm, so the first request after an arm compared
+       against the previous frame's length. A side that read a set of 16
+       groups or fewer after a longer one read word 1, past the capture. A
+       side that read a longer set after one of 16 groups or fewer stopped
+       after word 0 and took its later neighbour bits from stale buffer
+       slots. Fixed, the last word now follows the capture length in the same
+       cycle.
+     - None.
+     - fabreset and rdreset under ``make sram-reads``, whose read checks
+       failed on it. The short-then-long case was seen only in a scratch run,
+       and no committed run compares its outputs.
+   * - centre
+     - Just before a slip the centre of the tap magnitudes reaches 0.51 to
+       0.61 bit from the span centre at single groups, although its 64-group
+       average stays within 0.46 bit.
+     - Do not read one snapshot with its centre past 0.5 bit as lost
+       tracking. Judge tracking over several snapshots.
+     - ``make model-loop``, 0.45 and 0.46 bit against the 0.5 bit bound
+   * - LOCK
+     - The last dozen groups of a frame carry crosstalk from neighbour bits
+       past the captured frame, so LOCK read after a frame at full drift can
+       be 0 on one side.
+     - Do not take LOCK = 0 after such a frame as a fault.
+     - :doc:`spec`, Loop figures
+   * - events
+     - A frame cut short by a read-domain reset has its start counted in
+       EVENTS and no end.
+     - After an RD_RESET that cut a frame short, expect EVENTS to show one
+       more start than ends.
+     - specified in :doc:`interface`, Events
+
+Sign-off evidence
+-----------------
+
+The evidence below is checked against *Signoff Is an Evidence-Based Release
+Decision* (ASIC sign-off checklist), section by section. Unless a row says
+otherwise, it comes from the whole sign-off run of route-12 (sign-off command
+version 1.6d), which passed 29 checks and found nothing to judge in 5. "Not
+provided" means that no check or run gives the item.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 44 20
+
+   * - section
+     - item
+     - check and figure
+     - run
+   * - introduction
+     - explicit baseline
+     - Digests of the synthesized netlist, the DEF, the GDS, both SDC files,
+       ``design.json``, the RTL, the testbench and the fault patches, in the
+       report's inputs. Not provided for the kit's Liberty, LEF, RC rules and
+       DRC deck, whose digests the report does not record.
+     - route-12
+   * - introduction
+     - several verification domains
+     - bench, 12 of 12 runs bit-exact. Gate-level simulation of the
+       synthesized and final netlists, 24 of 24 from four initial states.
+       Coverage 97.4 % of lines and 94.8 % of branches. Mutants 30 of 30,
+       control 19 of 20.
+     - route-12
+   * - introduction
+     - several verification domains
+     - ``make xcheck``, no unknown control output after reset (651
+       comparisons). Not run again on the RTL with ABORT.
+     - route-10
+   * - introduction
+     - checks seen to fail
+     - faults, 9 of 9. Each planted fault below made its check fail.
+     - route-12
+   * - Freeze Inputs and Prove Configuration Consistency
+     - frozen inputs and manifest
+     - lock, 2 of 2 (the locked limits file is unchanged). Nothing else is
+       frozen (check frozen not applicable).
+     - route-12
+   * - Freeze Inputs and Prove Configuration Consistency
+     - netlist and layout belong together
+     - equiv, final netlist against the synthesized one, 67 of 67 outputs,
+       11,237 of 11,237 registers and 675 of 675 SRAM inputs proved, with
+       ``scan_en`` at 0. rtl, synthesized netlist against the RTL, proved
+       except 1,453 of 34,477 compare points, which rest on 64 random runs of
+       20,000 cycles with no difference.
+     - route-12
+   * - Freeze Inputs and Prove Configuration Consistency
+     - parasitics match the layout
+     - parasitics, 0 of 54,789 loaded nets without full parasitics at SS, TT
+       and FF. One set of RC rules serves the slow and the fast corner
+       (55.60 pF of wire at both).
+     - route-12
+   * - Freeze Inputs and Prove Configuration Consistency
+     - views and black boxes
+     - macros, 7 of 7, the SRAM's LEF, Liberty and model agree.
+       ``fakeram_256x64`` is taken as its LEF pins in DRC and LVS. No
+       hardened sub-block (check levels not applicable).
+     - route-12
+   * - Close Timing Across Required Scenarios
+     - required scenarios
+     - func and shift at SS, TT and FF. Setup, func, +24.8 ps (SS). Hold,
+       func, +6.8 ps (FF). Setup, shift, +5,639.4 ps (SS). Hold, shift,
+       +6.8 ps (FF). Paths through the SRAMs are estimates.
+     - route-12
+   * - Close Timing Across Required Scenarios
+     - constraint quality and exceptions
+     - constrained 19 of 19 (46,591 timed endpoints, none unconstrained), sdc
+       21 of 21, exceptions 26 over 4,400 endpoints, each with a written
+       reason and none blanket.
+     - route-12
+   * - Close Timing Across Required Scenarios
+     - crossings under constraints
+     - every path between the clocks timed or bounded. crossings, 9 of 9
+       entries, 1,169 crossings, structure only. The shift mode is not
+       searched.
+     - route-12
+   * - Close Timing Across Required Scenarios
+     - recovery, removal, pulse width
+     - recovery +812.0 ps (SS, ``rst_rd_n``). Removal is not checked, by
+       design, because the synchronizers time the release. Pulse width
+       +416.7 ps (SS). SRAM minimum period +843 ps (est.).
+     - route-12
+   * - Close Timing Across Required Scenarios
+     - transition and capacitance
+     - electrical, 13 of 13. Worst slew 201.6 ps of 320 ps (SS), worst load
+       7.3 fF of 23.04 fF (FF). Fanout is not limited.
+     - route-12
+   * - Close Timing Across Required Scenarios
+     - ECO in both views
+     - No ECO was made on route-12.
+     - route-12
+   * - Complete Physical and Electrical Verification
+     - DRC
+     - 0 violations of 258 rules, but on 58 of the die's 288 windows only.
+       30,372 markers in 16 rules that stock blocks also break are not
+       judged.
+     - route-12
+   * - Complete Physical and Electrical Verification
+     - LVS
+     - The kit has no LVS deck. Metal and vias were traced to the cells'
+       pins, with 0 shorts, 0 of 54,848 nets open and 215 of 215 port labels.
+       No device was extracted.
+     - route-12
+   * - Complete Physical and Electrical Verification
+     - routing and grid
+     - routing, 0 violations, opens or shorts, no signal above M7. grid, 7 of
+       7, both rails fed and connected.
+     - route-12
+   * - Complete Physical and Electrical Verification
+     - antenna, density, electrical reliability
+     - Not provided. The kit has no antenna rules, and no density,
+       current-density or electromigration check is run.
+     -
+   * - Validate Parasitics, Power, and Integrity Assumptions
+     - activity and power
+     - power, 100 % of 229,048 pins annotated from the workload run,
+       60.85 mW at TT (est.). Glitch power is left out.
+     - route-12
+   * - Validate Parasitics, Power, and Integrity Assumptions
+     - voltage drop
+     - ir, static, 1.163 % on VDD and 1.039 % on VSS (est.). Dynamic drop
+       and drop-aware timing are not provided.
+     - route-12
+   * - Treat Waivers as Controlled Engineering Records
+     - waivers with reasons
+     - Nine unread inputs under ``[[allow]]``, the crossings waived under
+       `Clock-domain crossings`_ and the 26 timing exceptions each carry a
+       written reason. The 30,372 DRC markers have no disposition of their
+       own. Owner, reviewer and approval are not provided for any of them.
+     - route-12
+   * - Assemble a Reproducible Final Handoff
+     - deliverables
+     - ``make handoff`` wrote the GDS, LEF, Liberty at SS and FF, netlist,
+       SPEF and SDC (see `Hand-off views`_). ``make scan-shift`` passed on
+       all eight chains, and ``make scan-shift-bad`` passed, which it does
+       only when both broken copies of chain 3 fail. The views have not been
+       written from route-12, and ``make check-views`` has not been run on
        them.
-   * - fabric reset into the read domain (``u_rst_fab.stage2_n``)
-     - the fabric's synchronized reset, synchronized again by ``itic_sync``
-       without reset in ``clk_rd`` (reset)
-     - reset crossing with a synchronizer in the destination, accept
-     - It is used only to clear the event toggles while the read domain is
-       in reset as well, which happens at power-up. A read reset alone
-       leaves the toggles as they are.
-   * - ``HRESETn`` at the AHB-Lite slave (``HRESETn`` to ``u_ahb.phase``)
-     - read directly, without the synchronizer (other)
-     - reset crossing, waived with evidence
-     - Written reason. ``HRESETn`` is released on an ``HCLK`` edge by the
-       reset controller. While it is low the slave only forces
-       ``HREADYOUT`` high and clears the pending transfer. No flip-flop is
-       reset or released by ``HRESETn`` directly.
-       Evidence: the fabreset run, which releases ``HRESETn`` 0.1 ns after
-       an ``HCLK`` edge. The reason no longer holds if the reset controller
-       releases ``HRESETn`` off the ``HCLK`` edge.
+     - route-10
+   * - Assemble a Reproducible Final Handoff
+     - reproducible build
+     - ``make signoff`` has not been run as one command from a clean
+       checkout. Its parts were run one by one.
+     - route-10
+   * - Assemble a Reproducible Final Handoff
+     - checksums and review record
+     - Not provided. No digest of the hand-off files and no record of a
+       sign-off review exist.
+     -
+
+The planted faults are the ``[[fault]]`` entries of ``signoff/itic.toml``.
+The first six patch out one fix of :doc:`design_review` in a copy of the
+project, ``prefetch_stuck`` plants the mutant that survives as W3, and the
+last two break a copy of the scan netlist or of the placed design.
+On route-12 every one made its check fail as listed.
+
+======================  ==============================================  =====================================
+fault                   what it breaks                                  check that must fail
+======================  ==============================================  =====================================
+``gap_slip``            the window pointer takes a slip only with a     bench run gaps
+                        valid group (P2)
+``early_frame_end``     ACTIVE falls without waiting for the capture    bench run reconfig
+                        (P3)
+``rdreset_snapshot``    a read reset no longer ends an open snapshot    bench run rdreset
+                        request as invalid (L3, P4)
+``fabreset_transfer``   ``HREADYOUT`` is no longer held high while      bench run fabreset
+                        ``HRESETn`` is low (P5)
+``run_drop_lost``       the copy is dropped only while the              bench run handshake
+                        synchronized RUN is 0 (W1)
+``abort_ignored``       frame control never sees ABORT (W2)             bench run handshake
+``prefetch_stuck``      the window's prefetch flag stuck at 1 (W3)      ``make sram-reads``, a read past the
+                                                                        last word captured
+``scan_stuck_se``       SE of the middle flip-flop of chain 5 tied low  ``make scan-shift``, chain 5
+``layout_sram_turned``  the first SRAM of the placed design turned, so  ``make check-layout``, macro
+                        that its pins face east                         orientation
+======================  ==============================================  =====================================
 
 Hand-off views
 --------------
 
 The views are built by ``make`` from the final design into
-``build/handoff/``. The final design is the routed route-7 database, or the
-last ECO variant if ``make eco`` has been run since (``build/pnr/final.source``
-names it). The Liberty views take the SRAM timing from the kit's typical-only
-model, so their SRAM arcs are estimates.
+``build/handoff/``. The final design is the routed route-12 database, or the
+last ECO variant if ``make eco`` has been run since
+(``build/pnr/final.source`` names it). The Liberty views take the SRAM timing
+from the kit's typical-only model, so their SRAM arcs are estimates.
 
 ==================================================  ==================  ===========================
 view                                                make target         file in ``build/handoff/``
@@ -285,10 +796,22 @@ Liberty at SS and at FF, each corner timed alone    ``make lib``        ``itic_s
 on the extracted wires                                                  ``itic_ff.lib``
 gate-level netlist with scan                        ``make netlist``    ``itic.v``
 SPEF of the routed wires                            ``make spef``       ``itic.spef``
-SDC of the functional mode, as written by the flow  ``make sdc``        ``itic.sdc``
+SDC of each mode, as committed and signed off       ``make sdc``        ``itic_func.sdc``,
+                                                                        ``itic_shift.sdc``
 all of the above                                    ``make handoff``
 ==================================================  ==================  ===========================
 
-The scan-shift constraints are not among the views. You take them from
-``constraints/shift.sdc``. The written pin order (``pins/west.txt`` and
-``pins/south.txt``) is part of the hand-off and is committed.
+The SDC files are copies of ``constraints/func.sdc`` and
+``constraints/shift.sdc``, which sign-off reads. Both source the sign-off
+helper ``/opt/signoff/sdc.tcl``, whose ``at_mean_arrival`` refers each port
+budget to the mean clock arrival (see `Port timing`_). Your timing run of
+the top needs that file at the same path. The pin order files
+``pins/west.txt`` and ``pins/south.txt`` are part of the hand-off.
+
+``make check-views`` (``scripts/check_views.py``) checks the views against
+each other. The LEF, both Liberty files, the netlist and the final DEF must
+have the same ports and directions, every pin must lie on its edge in the
+order of the pin files, the LEF must have the size of the die, and the
+Liberty must have setup, hold and clock-to-output arcs for every port with a
+budget. ``make check-views-bad`` swaps two west pins in a copy of the LEF
+and passes only if the check then fails.

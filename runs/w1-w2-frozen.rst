@@ -4,7 +4,9 @@ W1 and W2 on the frozen RTL
 The two directed runs that cover W1 and W2, ``runpair`` and ``abort``, were
 written from the interface before the RTL was changed, and were first run
 with the final testbench on the frozen RTL (commit e0c9ea9). Both fail there,
-and both pass on the changed RTL with the other twelve runs.
+and both pass on the changed RTL with the other twelve runs. They have
+since become the two parts of run ``handshake``, because sign-off allows
+twelve runs.
 
 runpair
 -------
@@ -44,7 +46,7 @@ After the change
 ----------------
 
 With the run-drop flag, ABORT, the review's fixes H1 to H5 and the window's
-last-word fix (W4), ``make bench`` passes all 14 runs. The SRAM read check,
+last-word fix (W4), ``make bench`` passed all 14 runs of that time. The SRAM read check,
 added for W3, failed fabreset and rdreset_sweep before the W4 fix::
 
     MISMATCH at 197.0 ns: read cycle 197: set 0 bank 0 address 01 (we 0) reads word 1, past the last word captured into the set (0)
