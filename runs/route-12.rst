@@ -29,7 +29,7 @@ setup / hold, flow              +18.1 / +9.1 ps       +16.5 / +9.4 ps
 u_up / u_lo offset loop, flow   +242.8 / +210.8 ps    +256.2 / +241.6 ps
 u_up / u_lo tap loop, flow      +27.7 / +41.0 ps      +27.0 / +32.8 ps
 clk_rd port skew                10.5 ps               8.5 ps
-scan_en worst slew, flow        not reported          107.7 ps
+scan_en worst slew, flow        not reported          92.2 ps
 static IR drop                  1.14 %                1.16 %
 power                           60.9 mW               60.9 mW
 line / branch coverage          97.4 / 94.3 %         97.4 / 94.8 %
