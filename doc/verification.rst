@@ -89,10 +89,11 @@ rdreset        read-domain reset of 3 cycles at group 300 of frame 3 (both sides
                on); the sector, its errors and decisions go on; after the copy,
                frame 4 finds both sets incomplete (UP_STALE, LO_STALE) and frame 5
                reads the upper side
-reconfig       DEC_LAG 100; RUN = 0 in the background early in frame 3, a FRAME_LEN     4,101
+reconfig       DEC_LAG 100; RUN = 0 in the background early in frame 3, a FRAME_LEN     4,446
                write refused in its tail, a sync ignored in its tail (SYNC_MISSED),
                snapshot, then FRAME_LEN 600 with ROLE_RESTART and RUN at once; frame
-               4 reads both sides
+               4 reads both sides. After RUN cycles to FRAME_LEN 16 and then 64, the
+               upper side reads a set of one word in frame 6 and of four in frame 7
 =============  =======================================================================  =======
 
 Neighbour buffer reads

@@ -412,6 +412,40 @@ def case_reconfig(args):
     builder.frame()
     report_frame(builder, "frame 4")
     end_with_snapshot(builder)
+
+    # Read one word, then four, on the upper side
+    # Frame 5 captures set 1 with FRAME_LEN 16, frame 6 reads it and captures
+    # set 2 with 64, and frame 7 reads set 2. The first fetch after the arm of
+    # frame 7 must already compare against the new length.
+    def upper_read():
+        block = builder.block
+        role = block.copy.roles[block.role_index]
+        nset = block.sets[role.up_set]
+        return nset.length if role.up_en and nset.complete else 0
+
+    upper_len = {}
+    for index, frame_len in ((5, 16), (6, 64)):
+        if index == 6:
+            builder.finish()
+            session.poll_active()
+        session.comment(f"RUN cycle with FRAME_LEN {frame_len}")
+        session.write(ADDR_CTRL, 0)
+        session.write(ADDR_FRAME_LEN, frame_len)
+        session.write(ADDR_CTRL, RUN)
+        session.wait(20)
+        session.comment(f"frame {index}")
+        upper_len[index] = upper_read()
+        builder.frame()
+        report_frame(builder, f"frame {index}")
+    builder.wait_armed()
+    session.comment("frame 7")
+    upper_len[7] = upper_read()
+    builder.frame()
+    report_frame(builder, "frame 7")
+    end_with_snapshot(builder)
+    print(f"  upper side reads sets of {upper_len[6]} and {upper_len[7]} groups in frames 6 and 7")
+    if not 0 < upper_len[6] <= 16 < upper_len[7]:
+        raise RuntimeError("reconfig: frames 6 and 7 do not read a one-word set and then a longer one")
     return [builder]
 
 

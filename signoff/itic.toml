@@ -119,6 +119,10 @@ fails = "bench:run/test=handshake"
 patch = "tests/faults/abort_ignored.patch"
 fails = "bench:run/test=handshake"
 
+[[fault]]
+patch = "tests/faults/w4_last_word.patch"
+fails = "bench:run/test=reconfig"
+
 # The scan shift on a chain with one SE held low
 [[fault]]
 name = "scan_stuck_se"
