@@ -88,8 +88,11 @@ eco: $(PNR_RESULTS)/5_route.odb
 # Hand-off views of the final design, each corner's timing model written in
 # a session with that corner alone
 HANDOFF_DIR := build/handoff
+HANDOFF_DEF := build/pnr/final.def
+HANDOFF_GDS := build/pnr/final.gds
+HANDOFF_FLOW_ARGS :=
 PNR_FINAL = $(shell cat $(PNR_DIR)/final.source 2>/dev/null || echo $(PNR_RESULTS))
-VIEW_FLOW = VIEW_RESULTS=$(PNR_FINAL) VIEW_SDC=$(CURDIR)/$(HANDOFF_DIR)/views.sdc $(PNR_FLOW)
+VIEW_FLOW = VIEW_RESULTS=$(PNR_FINAL) VIEW_SDC=$(PNR_DIR)/views.sdc $(PNR_FLOW) $(HANDOFF_FLOW_ARGS)
 
 .PHONY: clocks handoff gds lef lib netlist spef sdc
 
@@ -102,11 +105,13 @@ clocks: build/pnr/final.def
 handoff: gds lef lib netlist spef sdc
 	@ls -l $(HANDOFF_DIR)
 
-$(HANDOFF_DIR)/views.sdc: $(PNR_SDC)
-	mkdir -p $(HANDOFF_DIR)
+# The views are written from the constraints without set_driving_cell, kept
+# outside the hand-off because they source the sign-off helper
+$(PNR_DIR)/views.sdc: $(PNR_SDC)
+	mkdir -p $(PNR_DIR)
 	sed '/set_driving_cell/d' $< > $@
 
-gds: build/pnr/final.gds
+gds: $(HANDOFF_GDS)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $(HANDOFF_DIR)/itic.gds
 
@@ -114,33 +119,35 @@ gds: build/pnr/final.gds
 build/pnr/final.def build/pnr/final.gds:
 	$(MAKE) --no-print-directory finish
 
-lef: $(HANDOFF_DIR)/views.sdc build/pnr/final.def
+lef: $(PNR_DIR)/views.sdc $(HANDOFF_DEF)
 	VIEW_LEF=$(CURDIR)/$(HANDOFF_DIR)/itic.lef $(VIEW_FLOW) CORNERS=slow \
 	  run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_lef
 
-lib: $(HANDOFF_DIR)/views.sdc build/pnr/final.def
+lib: $(PNR_DIR)/views.sdc $(HANDOFF_DEF)
 	VIEW_LIB=$(CURDIR)/$(HANDOFF_DIR)/itic_ss.lib $(VIEW_FLOW) CORNERS=slow \
 	  run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_ss
 	VIEW_LIB=$(CURDIR)/$(HANDOFF_DIR)/itic_ff.lib $(VIEW_FLOW) CORNERS=fast \
 	  run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_ff
 
-netlist: build/pnr/final.def
+netlist: $(HANDOFF_DEF)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(PNR_FINAL)/6_final.v $(HANDOFF_DIR)/itic.v
 
-spef: build/pnr/final.def
+spef: $(HANDOFF_DEF)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(PNR_FINAL)/6_final.spef $(HANDOFF_DIR)/itic.spef
 
 sdc: $(HANDOFF_DIR)/itic_func.sdc $(HANDOFF_DIR)/itic_shift.sdc
 
-# Hand over each mode's constraints as committed, the ones that sign-off reads.
-# The flow writes the functional mode alone, with the slow library named in
-# set_driving_cell and the reference pins picked at the clock tree stage.
-# Note that both files source the sign-off helper from /opt/signoff.
-$(HANDOFF_DIR)/itic_%.sdc: constraints/%.sdc
-	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+# Hand over each mode's constraints without the sign-off helper, which the
+# chip team does not have. Every budget names the reference pin that the
+# helper gives on the routed layout in VIEW_RESULTS. The flow's own SDC can't
+# serve, because it holds the functional mode alone, with the pins picked at
+# the clock tree stage.
+VIEW_RESULTS ?= $(PNR_FINAL)
+$(HANDOFF_DIR)/itic_%.sdc: constraints/%.sdc flow/handoff_sdc.tcl $(HANDOFF_DEF)
+	VIEW_RESULTS=$(abspath $(VIEW_RESULTS)) VIEW_SDC=$(abspath $<) HANDOFF_SDC=$(abspath $@) $(PNR_FLOW) $(HANDOFF_FLOW_ARGS) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$*
 
 pnr-clean:
 	rm -rf $(PNR_DIR)/results $(PNR_DIR)/logs $(PNR_DIR)/reports $(PNR_DIR)/objects

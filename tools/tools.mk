@@ -5,3 +5,4 @@ export FLOW_HOME
 -include tools/synth.mk
 -include tools/pnr.mk
 -include tools/sim.mk
+-include tools/eco.mk
