@@ -28,7 +28,7 @@ first in its group, so it lies at the north end of the group on the west edge.
 
 =====================  ===============================================  ====  ===============  =================
 west group             ports, north to south                            pins  connects to      pin centres, y
-                                                                                               (um, route-10)
+                                                                                               (um, route-12)
 =====================  ===============================================  ====  ===============  =================
 sample in              ``smp_in_valid``, ``smp_in_sync``,               34    equalizer        231.90 to 192.16
                        ``smp_in_data[0:31]``
@@ -45,9 +45,9 @@ West pins are 1.200 or 1.248 um apart. The south edge carries, from west to
 east, ``HCLK``, ``HRESETn``, ``test_mode``, ``scan_en``, ``scan_in[0:7]``,
 ``clk_rd``, ``rst_rd_n`` and ``scan_out[0:7]``, 22 pins from x = 2.99 um to
 x = 100.52 um at 4.608 or 4.656 um. ``clk_rd`` sits at x = 58.72 um, the
-middle of the edge. Positions are those of the LEF abstract of route-10, in
-which the signal pins are 0.024 by 0.084 um. The DEF of route-12 places every
-signal pin at the same position.
+middle of the edge. Positions are the pin centres in the final DEF of
+route-12 (``build/pnr/final.def``), in which every signal pin is 0.024 by
+0.084 um.
 
 Signals inside the block use M1 to M7. M8 and M9 carry only its power grid,
 in straps 1.6 um wide at a 21.6 um pitch, and ``VDD`` and ``VSS`` each have
@@ -628,8 +628,8 @@ provided" means that no check or run gives the item.
    * - introduction
      - several verification domains
      - ``make xcheck``, no unknown control output after reset (651
-       comparisons). Not run again on the RTL with ABORT.
-     - route-10
+       comparisons, 0 mismatches) on the released RTL.
+     - route-12
    * - introduction
      - checks seen to fail
      - faults, 9 of 9. Each planted fault below made its check fail.
@@ -733,13 +733,20 @@ provided" means that no check or run gives the item.
      - route-12
    * - Assemble a Reproducible Final Handoff
      - deliverables
-     - ``make handoff`` wrote the GDS, LEF, Liberty at SS and FF, netlist,
-       SPEF and SDC (see `Hand-off views`_). ``make scan-shift`` passed on
-       all eight chains, and ``make scan-shift-bad`` passed, which it does
-       only when both broken copies of chain 3 fail. The views have not been
-       written from route-12, and ``make check-views`` has not been run on
-       them.
+     - ``make handoff`` wrote the GDS, LEF, Liberty at SS and FF, netlist
+       and SPEF (see `Hand-off views`_). ``make scan-shift`` passed on all
+       eight chains, and ``make scan-shift-bad`` passed, which it does only
+       when both broken copies of chain 3 fail. These views have not been
+       written from route-12.
      - route-10
+   * - Assemble a Reproducible Final Handoff
+     - deliverables
+     - ``make sdc`` wrote the SDC of both modes. ``make check-views`` passed
+       16 of 16 on them with the route-10 views above, and ``make
+       check-views-bad`` passed, which it does only when the check fails on
+       a swapped LEF pin, on a copy of the SDC that sources a file and on
+       one that names a file outside the hand-off.
+     - route-12
    * - Assemble a Reproducible Final Handoff
      - reproducible build
      - ``make signoff`` has not been run as one command from a clean
@@ -796,22 +803,48 @@ Liberty at SS and at FF, each corner timed alone    ``make lib``        ``itic_s
 on the extracted wires                                                  ``itic_ff.lib``
 gate-level netlist with scan                        ``make netlist``    ``itic.v``
 SPEF of the routed wires                            ``make spef``       ``itic.spef``
-SDC of each mode, as committed and signed off       ``make sdc``        ``itic_func.sdc``,
+SDC of each mode, resolved for the final design     ``make sdc``        ``itic_func.sdc``,
                                                                         ``itic_shift.sdc``
 all of the above                                    ``make handoff``
 ==================================================  ==================  ===========================
 
-The SDC files are copies of ``constraints/func.sdc`` and
-``constraints/shift.sdc``, which sign-off reads. Both source the sign-off
-helper ``/opt/signoff/sdc.tcl``, whose ``at_mean_arrival`` refers each port
-budget to the mean clock arrival (see `Port timing`_). Your timing run of
-the top needs that file at the same path. The pin order files
+The SDC files are written from ``constraints/func.sdc`` and
+``constraints/shift.sdc``, which sign-off reads. Those source the sign-off
+helper, whose ``at_mean_arrival`` refers each port budget to the mean clock
+arrival at the registers (see `Port timing`_). The hand-off files need no
+helper, because ``flow/handoff_sdc.tcl`` reads each mode on the final design
+in the router, with the slow and fast corners loaded and the clocks
+propagated, and writes every budget with the register that the helper picks
+there as its ``-reference_pin``. The header of each file names the constraint
+file and the layout that it was written for. The pin order files
 ``pins/west.txt`` and ``pins/south.txt`` are part of the hand-off.
+
+=======  ========================================  ========
+clock    reference pin of every budget             run
+=======  ========================================  ========
+clk_rd   ``u_up.u_lms.grad[0][0]$_DFFE_PP_/CLK``   route-12
+clk_fab  ``u_ahb.HRDATA[6]$_DFF_P_/CLK``           route-12
+=======  ========================================  ========
+
+In a router session with both corners, the hand-off files and the
+constraint files give the same worst setup and hold slack at every port, at
+both corners and in both modes. Sign-off reads the constraint files in one
+session per corner, so its helper picks the register at each corner alone.
+With the slow corner alone the router's helper picks other registers, and
+single port slacks then differ from those of the hand-off files by up to
+10.5 ps (3.9 ps with the fast corner alone). Allow for this when you compare
+your port slacks with the sign-off table under `Hold at the ports`_. The ECO
+variant has reference pins of its own, and ``make sdc`` writes the files
+again after ``make eco``.
 
 ``make check-views`` (``scripts/check_views.py``) checks the views against
 each other. The LEF, both Liberty files, the netlist and the final DEF must
 have the same ports and directions, every pin must lie on its edge in the
 order of the pin files, the LEF must have the size of the die, and the
 Liberty must have setup, hold and clock-to-output arcs for every port with a
-budget. ``make check-views-bad`` swaps two west pins in a copy of the LEF
-and passes only if the check then fails.
+budget. The check also fails when a hand-off SDC sources a file, calls a
+procedure of the sign-off helper or names a file outside the hand-off folder
+(an absolute path, or a path with a slash that leads to no file in that
+folder). ``make check-views-bad`` swaps two west pins in a copy of the LEF,
+sources the helper in a copy of the functional SDC and reads a project file
+in a copy of the shift SDC, and passes only if the check fails on each.

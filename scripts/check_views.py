@@ -704,6 +704,68 @@ class Budgets:
         return self.clocks[clock]
 
 
+# Hand-off SDC reader, for what a file needs from outside its folder
+
+# Object queries and options whose words are design or library names, which
+# may hold a slash without being a file
+QUERIES = {"get_pins", "get_cells", "get_nets", "get_ports", "get_clocks", "get_lib_cells", "get_lib_pins", "get_libs",
+           "all_inputs", "all_outputs", "all_registers", "all_clocks", "all_fanin", "all_fanout"}
+NAMING = {"-lib_cell", "-library", "-pin", "-from_pin", "-to_pin", "-name", "-clock", "-master_clock", "-source",
+          "-reference_pin", "-from", "-to", "-through", "-rise_from", "-fall_from", "-rise_to", "-fall_to",
+          "-rise_through", "-fall_through"}
+# Procedures of the sign-off helper, which the chip team does not have
+HELPER = {"at_mean_arrival", "mean_clock_arrival"}
+SOURCE = re.compile(r"(?:^|[\s;{\[])source(?=\s)")
+
+
+class Outside:
+    def __init__(self, path, folder):
+        self.path = path
+        self.name = os.path.basename(path)
+        self.folder = folder
+        self.root = os.path.realpath(folder)
+        self.problems = []
+        self.commands = 0
+        if os.path.realpath(os.path.dirname(os.path.abspath(path))) != self.root:
+            self.problems.append(f"{path} lies outside the hand-off folder {folder}")
+        for line, command in tcl_commands(read_text(path), path):
+            self.commands += 1
+            self.scan(command, line)
+
+    def scan(self, command, line):
+        if SOURCE.search(command):
+            self.problems.append(f"{self.name}:{line}: sources a file ('{command[:60]}')")
+            return
+        self.words(tcl_words(command, self.path, line), line)
+
+    def words(self, words, line):
+        if not words:
+            return
+        command = words[0][1]
+        if command in HELPER:
+            self.problems.append(f"{self.name}:{line}: calls {command}, which only the sign-off helper defines")
+        if command in QUERIES:
+            return
+        naming = False
+        for kind, text, _ in words:
+            if kind == "command":
+                self.words(tcl_words(text, self.path, line), line)
+            elif kind == "variable":
+                self.file(f"${text}", line)
+            elif not naming:
+                for item in text.split():
+                    self.file(item, line)
+            naming = kind == "literal" and text in NAMING
+
+    def file(self, word, line):
+        if word.startswith(("/", "~")):
+            self.problems.append(f"{self.name}:{line}: names {word}, an absolute path")
+        elif "/" in word:
+            target = os.path.realpath(os.path.join(self.root, word))
+            if os.path.commonpath([target, self.root]) != self.root or not os.path.isfile(target):
+                self.problems.append(f"{self.name}:{line}: names {word}, which is not in {self.folder}")
+
+
 # Checks
 
 def read_edge_list(path):
@@ -908,6 +970,11 @@ def check_arcs(liberty, budgets):
     return problems, f"{counted} budgeted ports with their setup, hold or clock-to-output arcs in {liberty.name}"
 
 
+def check_outside(sdc):
+    summary = f"{sdc.commands} commands in {sdc.name}, none that sources or names a file outside {sdc.folder}"
+    return sdc.problems, summary
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check that the hand-off views agree.")
     parser.add_argument("--lef", required=True)
@@ -917,6 +984,8 @@ def main():
     parser.add_argument("--outline")
     parser.add_argument("--pins", nargs="+", required=True)
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--handoff", required=True)
+    parser.add_argument("--handoff-sdc", nargs="+", required=True)
     parser.add_argument("--top", default="itic")
     args = parser.parse_args()
     if not args.def_path and not args.outline:
@@ -979,6 +1048,8 @@ def main():
     report(f"budgets {os.path.basename(args.sdc)}", check_budgets, budgets, directions, connected)
     for path, liberty in zip(args.lib, libraries):
         report(f"arcs {os.path.basename(path)}", check_arcs, liberty, budgets)
+    for path in args.handoff_sdc:
+        report(f"sdc {os.path.basename(path)}", check_outside, load(Outside, path, args.handoff))
 
     failed = results.count(False)
     print(f"views: {len(results) - failed} passed, {failed} failed")
