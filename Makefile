@@ -29,6 +29,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include scripts/scan.mk
 -include scripts/faults.mk
+-include eco/eco.mk
 
 # Continuous integration
 ci: ci-bench

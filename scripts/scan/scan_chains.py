@@ -11,7 +11,7 @@ CHAINS = 8
 DOMAINS = ["clk_rd"] * 7 + ["HCLK"]
 SCAN_FLOP = re.compile(r"^SDFHx\w+_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_\w+$")
-BUFFER = re.compile(r"^BUFx\w+_ASAP7_75t_\w+$")
+BUFFER = re.compile(r"^(BUFx|HB\d)\w+_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INVx|INVxp|CKINVDCx)\w+_ASAP7_75t_\w+$")
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*)\)\s*$", re.S)

@@ -1,0 +1,65 @@
+# Release 1.1 ECO: patched copy of the sources
+
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model doc sim tests
+
+.PHONY: eco-src FORCE
+
+# Copy the released sources and apply every patch of eco/. The copy is made
+# again only when the content of a patch or of a copied file changes, since a
+# fresh checkout gives every file a new date.
+$(ECO_DIR)/inputs.sha: FORCE
+	@mkdir -p $(ECO_DIR)
+	@find $(ECO_COPIED) $(ECO_PATCHES) eco/eco.mk -type f -not -name '*.pyc' | sort | xargs sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(ECO_DIR)/applied: $(ECO_DIR)/inputs.sha
+	@echo "eco-src: copy of the sources with $(words $(ECO_PATCHES)) patches"
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r $(ECO_COPIED) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco-src: apply $$patch"; \
+	  patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	@echo "eco-src: regenerate the cases from the patched model"
+	@python3 -B $(ECO_SRC)/model/gen_cases.py --out $(ECO_SRC)/tests/cases > $(ECO_DIR)/cases.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/cases.log; exit 1; }
+	@grep -h "replay on a fresh model" $(ECO_DIR)/cases.log | sort | uniq -c
+	@touch $@
+
+eco-src: $(ECO_DIR)/applied
+
+FORCE:
+
+# Testbench of the patched copy, built as make bench builds it and played from
+# the repository root, where sign-off plays it too
+ECO_TB_DIR := $(ECO_DIR)/tb
+ECO_TB_MODELS = $(addprefix $(ECO_SRC)/,$(TB_MODELS))
+ECO_TB_FILES = $(shell python3 -c 'import json; d = json.load(open("eco/design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+
+.PHONY: eco-bench
+
+$(ECO_TB_DIR)/obj/$(TB_TOP): $(ECO_DIR)/applied eco/design.json
+	@mkdir -p $(ECO_TB_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --build-jobs 4 \
+	  --top-module $(TB_TOP) -Mdir $(ECO_TB_DIR)/obj -o $(TB_TOP) \
+	  $(ECO_TB_MODELS) $(ECO_TB_FILES) > $(ECO_TB_DIR)/build.log 2>&1 \
+	  || { tail -20 $(ECO_TB_DIR)/build.log; exit 1; }
+
+# Play every run of eco/design.json, one log each
+eco-bench: $(ECO_TB_DIR)/obj/$(TB_TOP)
+	@python3 -c 'import json; print("\n".join(json.load(open("eco/design.json"))["bench"]["plusargs"]))' \
+	  > $(ECO_TB_DIR)/plusargs.txt
+	@failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  $(ECO_TB_DIR)/obj/$(TB_TOP) $$args +period_ns=$(TB_PERIOD_NS) > $(ECO_TB_DIR)/$$name.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(ECO_TB_DIR)/$$name.log | tail -1); \
+	  counts=$$(grep -E '^itic_tb: run .* comparisons' $(ECO_TB_DIR)/$$name.log | tail -1 | cut -d, -f2-); \
+	  echo "eco-bench: $$name: $${verdict:-no verdict} ($${counts# })"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done < $(ECO_TB_DIR)/plusargs.txt; \
+	echo "eco-bench: $$failed run(s) failed, logs in $(ECO_TB_DIR)"; \
+	[ $$failed -eq 0 ]
