@@ -21,6 +21,10 @@ help:
 	@echo "make scan-shift   shift through every scan chain of the routed netlist"
 	@echo "make layout       clock trees, routing, fill and GDS"
 	@echo "make handoff      GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC"
+	@echo "make eco-src      the sources of release 1.1: eco/ patches applied to a copy"
+	@echo "make eco-bench    testbench runs of release 1.1 on its patched copy"
+	@echo "make eco1         release 1.1 as an ECO on the routed 1.0 database"
+	@echo "make handoff-eco1 hand-off views of release 1.1 in build/handoff-eco1"
 
 include tools/tools.mk
 -include model/model.mk
@@ -42,7 +46,8 @@ ci-bench:
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early build/pnr/placed.def --out $(SIGNOFF_OUT)/early
 
-# Whole sign-off from a clean checkout, then the project's own checks. Each
+# Whole sign-off of release 1.0 and of its ECO, release 1.1, from a clean
+# checkout, then the project's own checks of both layouts. Each
 # check runs even when one before it fails, and the target fails if any did.
 OWN_CHECKS := model-loop xcheck check-layout check-layout-bad slvt-share clocks scan-shift scan-shift-bad \
   check-views check-views-bad sram-reads
@@ -52,10 +57,14 @@ OWN_CHECKS := model-loop xcheck check-layout check-layout-bad slvt-share clocks 
 SIGNOFF_THREADS := 12
 SIGNOFF_FLAGS :=
 
-signoff: layout handoff $(SCAN_DIR)/routed.v
+SIGNOFF_ECO_CONFIG := signoff/itic_eco1.toml
+
+signoff: layout handoff $(SCAN_DIR)/routed.v eco1 handoff-eco1
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/itic || status=1; \
+	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/itic_eco1 || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks-eco1 || status=1; \
 	exit $$status
 
 own-checks:

@@ -6,7 +6,9 @@ through it (ordinary operation, limits and mode changes, and the budgets), and
 only faults that a case could show were recorded. Five more cases (P1 to P5)
 were found later by reading the plan again, and four weaknesses (W1 to W4)
 were found in the finished design. The change that fixes W1 and W2 was
-reviewed in the same way before its RTL was written, which found H1 to H5. The table keeps each fault with its
+reviewed in the same way before its RTL was written, which found H1 to H5,
+and so was the saturation count of release 1.1, which found S1 to S3. The
+table keeps each fault with its
 failing case, its severity, the fix as the design now has it (or the reason
 for none) and the run that covers it. The testbench runs are named in
 :doc:`verification`, the loop study is ``make model-loop``, and the
@@ -313,9 +315,10 @@ model-loop`` at NTAPS 14, which applies the bounds of the loop figures in
        came from stale buffer slots.
      - medium
      - The last word follows the capture length in the same cycle.
-     - fabreset and rdreset under ``make sram-reads``, whose read checks failed on it. The
-       short-then-long case was seen only in a scratch run, and no committed
-       run compares its outputs.
+     - reconfig, whose upper side reads a set of one word in frame 6 and
+       one of four words in frame 7; fault ``w4_last_word``. The
+       long-then-short case is covered by fabreset and rdreset under ``make
+       sram-reads``, whose read checks failed on it.
    * - H1
      - Review of the W1 and W2 change. The frame end arms the sides and starts
        their prefetch. If the run-drop flag drops the copy and the copy is
@@ -359,6 +362,37 @@ model-loop`` at NTAPS 14, which applies the bounds of the loop figures in
      - A CTRL write with RUN = 1 that sets ROLE_RESTART or TAP_CLEAR while
        RUN is already 1 is refused.
      - handshake
+   * - S1
+     - Review of the saturation count of release 1.1, before its RTL was
+       written. Every sample clips and ABORT is first seen in cycle k with
+       group 100 in the input register. That group is still taken, so SAT
+       ends at 404 and reaches it at edge k+6, while the proposed text said
+       that the count keeps the groups taken before ABORT and then holds.
+     - medium
+     - The specification names the group of cycle k as the last one counted,
+       added at edge k+6, after which SAT holds until the next frame.
+     - edges (release 1.1), whose saturate case aborts a clipping frame and
+       compares the count with the model. Its stream stops before the ABORT
+       write, so no run compares a count where ABORT meets an arriving group.
+   * - S2
+     - A snapshot completes with SAT_COUNT = 400 and the read domain is then
+       reset. The proposed Resets row said that the count clears, but
+       SAT_COUNT still reads 400, because the snapshot bank has no reset.
+     - low
+     - The row says that the internal count clears and SAT_COUNT keeps the
+       completed snapshot.
+     - edges (release 1.1), whose saturate case resets the read domain in a
+       frame and reads the last snapshot again, and rdreset (release 1.1)
+   * - S3
+     - A frame ends with SAT = 400, the read domain is reset between frames,
+       and a snapshot follows. The proposed text said both that SAT clears on
+       a read reset and that it holds the last frame's count between frames,
+       with no order between the two. The RTL gives 0.
+     - low
+     - The specification says that SAT holds the last frame's count, or 0
+       after a read-domain reset, which takes precedence.
+     - edges (release 1.1), whose saturate case takes a snapshot after the
+       reset and reads 0, and rdreset (release 1.1)
 
 The review also recomputed the following and found them sound, and the design
 has since measured most of them. Sample in to sample out takes 7 of the 8
@@ -371,5 +405,7 @@ fit their edges at 1.165 and 4.486 um. The accumulator loop meets SS with
 the register mean, and no hold buffer drives an SRAM input (route-7). Hold at
 the SRAM inputs rests on the SRAM's typical-only view, so that margin is an
 estimate. SLVT is 6.4 % of the routed cells.
-Static IR drop was not judged by the review and has no sign-off measurement
-in ``runs/``. See the README for the current sign-off state.
+Static IR drop was not judged by the review. The whole sign-off run of
+route-12 measured 1.16 % (8.1 mV) on VDD, which is an estimate because the
+SRAMs are counted at their typical-only view. See the README for the current
+sign-off state.

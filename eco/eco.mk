@@ -63,3 +63,36 @@ eco-bench: $(ECO_TB_DIR)/obj/$(TB_TOP)
 	done < $(ECO_TB_DIR)/plusargs.txt; \
 	echo "eco-bench: $$failed run(s) failed, logs in $(ECO_TB_DIR)"; \
 	[ $$failed -eq 0 ]
+
+# Own checks of the ECO layout and its hand-off
+ECO1_DEF := build/eco/pnr/final.def
+ECO1_HANDOFF := build/handoff-eco1
+OWN_CHECKS_ECO1 := eco1-check eco1-scan-shift eco1-views eco1-except eco1-slvt
+
+.PHONY: eco1-scan-shift eco1-views eco1-except eco1-slvt own-checks-eco1
+
+# Shift through every chain of the ECO netlist, the new flops included
+eco1-scan-shift: $(ECO1_DEF)
+	$(MAKE) --no-print-directory scan-shift SCAN_DIR=build/eco/pnr/scan-shift SCAN_LAYOUT=$(ECO1_DEF)
+
+# Check the views of 1.1 against the layout and pins of 1.0, whose LEF and
+# pin order must not change
+eco1-views:
+	$(MAKE) --no-print-directory check-views VIEWS_DIR=$(ECO1_HANDOFF)
+	cmp $(VIEWS_DIR)/itic.lef $(ECO1_HANDOFF)/itic.lef
+	@echo "eco1-views: PASS, the LEF of 1.1 equals the LEF of 1.0"
+
+eco1-except:
+	python3 scripts/eco_except.py --config signoff/itic_eco1.toml --log build/pnr/logs/asap7/itic/eco1/eco1_patch.log
+
+eco1-slvt: $(ECO1_DEF)
+	python3 scripts/slvt_share.py $(ECO1_DEF)
+
+own-checks-eco1:
+	@failed=""; \
+	for check in $(OWN_CHECKS_ECO1); do \
+	  echo "own-checks-eco1: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks-eco1: failed:$$failed"; exit 1; fi; \
+	echo "own-checks-eco1: all passed"

@@ -353,3 +353,9 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 1450
+
+# Planted fault: the count leaves out lane 3, so the saturate case and the
+# snapshot reads of the edges run must fail
+[[fault]]
+patch = "tests/faults/sat_increment_dropped.patch"
+fails = "bench:run/test=edges"
