@@ -1,10 +1,11 @@
 # Banjul-ITIC build
 
 SIGNOFF_CONFIG := signoff/itic.toml
+SIGNOFF_ECO_CONFIG := signoff/itic_eco1.toml
 SIGNOFF_OUT := build/signoff
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: all help ci ci-bench ci-early signoff own-checks
+.PHONY: all help ci ci-bench ci-early ci-eco signoff own-checks
 all: help
 
 help:
@@ -39,9 +40,14 @@ include tools/tools.mk
 ci: ci-bench
 	$(MAKE) synth place check-layout check-layout-bad slvt-share equiv-placed
 	$(MAKE) ci-early
+	$(MAKE) ci-eco
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci
+
+# The patches of release 1.1 apply, and its testbench passes on the copy
+ci-eco: eco-src
+	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-eco1
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early build/pnr/placed.def --out $(SIGNOFF_OUT)/early
@@ -54,17 +60,24 @@ OWN_CHECKS := model-loop xcheck check-layout check-layout-bad slvt-share clocks 
 
 # The scan netlist is written first, because a planted fault in the sign-off
 # run starts from it. SIGNOFF_FLAGS takes --record or --release.
-SIGNOFF_THREADS := 12
+SIGNOFF_THREADS := 6
 SIGNOFF_FLAGS :=
 
-SIGNOFF_ECO_CONFIG := signoff/itic_eco1.toml
-
+# Both sign-off runs go side by side, each with its own log, while the own
+# checks run; the verdicts are printed at the end.
 signoff: layout handoff $(SCAN_DIR)/routed.v eco1 handoff-eco1
+	@mkdir -p $(SIGNOFF_OUT)
+	@echo "signoff: itic and itic_eco1 side by side, logs in $(SIGNOFF_OUT)/itic.log and itic_eco1.log"
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/itic || status=1; \
-	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/itic_eco1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/itic \
+	  > $(SIGNOFF_OUT)/itic.log 2>&1 & base=$$!; \
+	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/itic_eco1 \
+	  > $(SIGNOFF_OUT)/itic_eco1.log 2>&1 & eco=$$!; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-eco1 || status=1; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	cat $(SIGNOFF_OUT)/itic.log $(SIGNOFF_OUT)/itic_eco1.log; \
 	exit $$status
 
 own-checks:

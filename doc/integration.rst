@@ -848,3 +848,46 @@ procedure of the sign-off helper or names a file outside the hand-off folder
 folder). ``make check-views-bad`` swaps two west pins in a copy of the LEF,
 sources the helper in a copy of the functional SDC and reads a project file
 in a copy of the shift SDC, and passes only if the check fails on each.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one read-only register, SAT_COUNT at 0x1D0, a snapshot word
+that counts the output samples of the current frame that the output stage
+saturated to 127 or -128 (:doc:`interface`, Snapshot, and :doc:`spec`,
+Saturation count, in the release 1.1 sources). Use it to set the gains: take
+a snapshot after a frame and read SAT_COUNT with the net slips. No port,
+pin, timing budget or other register changes.
+
+Release 1.1 is an ECO on the routed database of release 1.0, so the block
+keeps its outline, pins, macros, power grid and the place of every cell of
+1.0. The sources of 1.1 are the released ones with the patches in ``eco/``
+applied (``make eco-src`` writes them to ``build/eco/src``), and ``make
+eco1`` builds the layout from the rebuilt 1.0 database. ``make
+handoff-eco1`` writes its views into ``build/handoff-eco1``, and ``make
+eco1-views`` checks them against the pins and the DEF of 1.0 and checks that
+the LEF equals the LEF of 1.0. The ECO's steps and figures are recorded in
+``runs/eco1-1.rst``.
+
+=================  ==============================================================
+view               change from release 1.0
+=================  ==============================================================
+GDS                475 cells added and 230 removed in the west band of logic, and
+                   the wires of 998 nets; every other shape is that of 1.0
+LEF                none (``make eco1-views`` compares the two files)
+pin order          none (``pins/west.txt`` and ``pins/south.txt`` are checked)
+Liberty            the setup arcs of HADDR and HREADY, which feed the read
+                   multiplexer, grow by up to 391 ps at SS and 191 ps at FF;
+                   every other arc moves by at most 24 ps
+netlist            32 new scan flops (``u_out.sat_count[*]``,
+                   ``u_ctrl.snap_sat_count[*]``), 28 of them on chain 1 and 4 on
+                   chain 2, which now hold 1,604 and 1,580 flops; the other
+                   chains are unchanged
+SPEF               the parasitics of the rerouted nets
+SDC                the same constraints; the clk_rd budgets count from
+                   ``u_up.u_lms.grad[7][7]$_DFFE_PP_/CLK``, the register nearest
+                   the mean arrival of this layout
+=================  ==============================================================
+
+The scan patterns of 1.0 do not fit 1.1, because chains 1 and 2 are longer.
+Regenerate them from the netlist in ``build/handoff-eco1``.
