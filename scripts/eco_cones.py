@@ -66,6 +66,11 @@ def plain(name):
     return name[1:] if name.startswith("\\") else name
 
 
+def db_name(name):
+    """A flat name as the layout database holds it, with its brackets escaped"""
+    return re.sub(r"([\[\]])", r"\\\1", name)
+
+
 class Netlist:
     def __init__(self, path):
         with open(path) as handle:
@@ -608,9 +613,9 @@ def main():
             if kind == "new":
                 outputs_of = {pin: wire for (flop, pin), wire in flop_outputs.items() if flop == name}
                 handle.write("eco_flop {%s} %s {%s} {%s} {%s}\n" % (
-                    name, cell, data, clock, outputs_of.get("QN", "")))
+                    db_name(name), cell, data, clock, outputs_of.get("QN", "")))
             else:
-                handle.write("eco_reconnect {%s} {%s}\n" % (name, data))
+                handle.write("eco_reconnect {%s} {%s}\n" % (db_name(name), data))
         handle.write("eco_sweep\n")
     with open(args.report, "w") as handle:
         handle.write("registers new or changed: %d\n" % len(changed))
