@@ -15,3 +15,19 @@ itic,setup_slack_ns,0.024769
 itic,synth_cells,45466
 itic,timed_endpoints,46591
 itic,wire_length_um,370802
+itic_eco1,bench_err_latency_cycles,5
+itic_eco1,bench_latency_cycles,7
+itic_eco1,bench_samples_per_cycle,4
+itic_eco1,cell_area_um2,8616.66
+itic_eco1,core_area_um2,26832.6
+itic_eco1,die_area_um2,27589
+itic_eco1,excepted_endpoints,4432
+itic_eco1,exceptions,26
+itic_eco1,hold_slack_ns,0.006932
+itic_eco1,max_delays_ns,15
+itic_eco1,period_ns,1
+itic_eco1,power_mw,60.8789
+itic_eco1,setup_slack_ns,0.024639
+itic_eco1,synth_cells,46927
+itic_eco1,timed_endpoints,46719
+itic_eco1,wire_length_um,375579
