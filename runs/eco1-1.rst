@@ -69,9 +69,77 @@ h      ``6_1_fill``          fill, connect the supplies, hand over to the flow's
 The flops keep the names that synthesis gave them (``u_out.sat_count[*]``,
 ``u_ctrl.snap_sat_count[*]``), so that the register checks pair them with
 the RTL, and every other new cell is named ``eco1_*``. 28 flops went into
-chain 1 and 4 into chain 2. The repair list is ``eco1_repair.txt`` of the
-eco1 results: it added ``eco1_rebuffer*`` buffers and resized ECO cells, and
-touched no cell of 1.0.
+chain 1 and 4 into chain 2. Repair worked on the ECO's cells alone, so no
+cell of 1.0 was resized or moved.
+
+Every cell that repair touched is one of the ECO's own. It added five
+cells and resized 57 ECO cells (copied from ``eco1_repair.txt`` of the eco1
+results):
+
+::
+
+  added    eco1_rebuffer6102  BUFx3_ASAP7_75t_R
+  added    eco1_rebuffer6103  BUFx3_ASAP7_75t_R
+  added    eco1_rebuffer6104  BUFx3_ASAP7_75t_R
+  added    eco1_rebuffer6105  BUFx3_ASAP7_75t_R
+  added    eco1_remap6106  OR5x1_ASAP7_75t_SL
+  resized  eco1_21  NAND2x1_ASAP7_75t_R -> NAND2x2_ASAP7_75t_R
+  resized  eco1_35  OR3x1_ASAP7_75t_R -> OR3x2_ASAP7_75t_R
+  resized  eco1_41  OR3x1_ASAP7_75t_R -> OR3x2_ASAP7_75t_R
+  resized  eco1_27  OA331x1_ASAP7_75t_R -> OA331x1_ASAP7_75t_L
+  resized  eco1_26  OA332x1_ASAP7_75t_R -> OA332x1_ASAP7_75t_L
+  resized  eco1_53  INVx1_ASAP7_75t_R -> INVx2_ASAP7_75t_R
+  resized  eco1_61  NAND2x1_ASAP7_75t_R -> NAND2x2_ASAP7_75t_L
+  resized  eco1_69  NAND2x1_ASAP7_75t_R -> NAND2x2_ASAP7_75t_R
+  resized  eco1_19  NAND2x1_ASAP7_75t_R -> NAND2x1_ASAP7_75t_L
+  resized  eco1_80  INVx1_ASAP7_75t_R -> INVx2_ASAP7_75t_R
+  resized  eco1_84  NAND2x1_ASAP7_75t_R -> NAND2x2_ASAP7_75t_R
+  resized  eco1_86  NAND2x1_ASAP7_75t_R -> NAND2x2_ASAP7_75t_R
+  resized  eco1_89  NAND2x1_ASAP7_75t_R -> NAND2x2_ASAP7_75t_R
+  resized  eco1_90  INVx1_ASAP7_75t_R -> INVx2_ASAP7_75t_R
+  resized  eco1_94  INVx1_ASAP7_75t_R -> INVx2_ASAP7_75t_R
+  resized  eco1_99  NAND2x1_ASAP7_75t_R -> NAND2x2_ASAP7_75t_R
+  resized  eco1_100  NAND2x1_ASAP7_75t_R -> NAND2x2_ASAP7_75t_R
+  resized  eco1_101  INVx1_ASAP7_75t_R -> INVx2_ASAP7_75t_R
+  resized  eco1_104  NAND2x1_ASAP7_75t_R -> NAND2x2_ASAP7_75t_R
+  resized  eco1_106  NAND2x1_ASAP7_75t_R -> NAND2x2_ASAP7_75t_R
+  resized  eco1_107  NAND2x1_ASAP7_75t_R -> NAND2x1_ASAP7_75t_L
+  resized  eco1_113  NAND2x1_ASAP7_75t_R -> NAND2x2_ASAP7_75t_R
+  resized  eco1_115  OR3x1_ASAP7_75t_R -> OR3x2_ASAP7_75t_R
+  resized  eco1_118  INVx1_ASAP7_75t_R -> INVx2_ASAP7_75t_R
+  resized  eco1_120  INVx1_ASAP7_75t_R -> INVx2_ASAP7_75t_R
+  resized  eco1_204  OA331x1_ASAP7_75t_R -> OA331x1_ASAP7_75t_L
+  resized  eco1_203  OA332x1_ASAP7_75t_R -> OA332x1_ASAP7_75t_L
+  resized  eco1_198  NAND2x1_ASAP7_75t_R -> NAND2x1_ASAP7_75t_L
+  resized  eco1_340  OA331x1_ASAP7_75t_L -> OA331x1_ASAP7_75t_R
+  resized  eco1_379  OR2x2_ASAP7_75t_L -> OR2x2_ASAP7_75t_R
+  resized  eco1_383  INVx1_ASAP7_75t_R -> INVx1_ASAP7_75t_L
+  resized  eco1_385  INVx1_ASAP7_75t_R -> INVx1_ASAP7_75t_L
+  resized  eco1_388  INVx1_ASAP7_75t_R -> INVx1_ASAP7_75t_SL
+  resized  eco1_387  AND2x2_ASAP7_75t_L -> AND2x2_ASAP7_75t_SL
+  resized  eco1_390  INVx1_ASAP7_75t_R -> INVx1_ASAP7_75t_SL
+  resized  eco1_389  AND2x2_ASAP7_75t_L -> AND2x2_ASAP7_75t_SL
+  resized  eco1_386  FAx1_ASAP7_75t_L -> FAx1_ASAP7_75t_SL
+  resized  eco1_381  FAx1_ASAP7_75t_R -> FAx1_ASAP7_75t_SL
+  resized  eco1_402  INVx1_ASAP7_75t_L -> INVx1_ASAP7_75t_SL
+  resized  eco1_401  FAx1_ASAP7_75t_L -> FAx1_ASAP7_75t_SL
+  resized  eco1_400  NAND2x1_ASAP7_75t_R -> NAND2x1_ASAP7_75t_SL
+  resized  eco1_399  OR2x2_ASAP7_75t_L -> OR2x2_ASAP7_75t_SL
+  resized  eco1_398  OR2x2_ASAP7_75t_L -> OR2x2_ASAP7_75t_SL
+  resized  eco1_397  OR2x2_ASAP7_75t_R -> OR2x2_ASAP7_75t_L
+  resized  eco1_408  INVx1_ASAP7_75t_R -> INVx1_ASAP7_75t_SL
+  resized  eco1_406  AO21x1_ASAP7_75t_R -> AO21x1_ASAP7_75t_SL
+  resized  eco1_410  AO21x1_ASAP7_75t_R -> AO21x1_ASAP7_75t_SL
+  resized  eco1_411  OR3x1_ASAP7_75t_L -> OR3x1_ASAP7_75t_SL
+  resized  eco1_416  OR2x2_ASAP7_75t_L -> OR2x2_ASAP7_75t_SL
+  resized  eco1_415  INVx1_ASAP7_75t_L -> INVx1_ASAP7_75t_SL
+  resized  eco1_414  AO21x1_ASAP7_75t_L -> AO21x1_ASAP7_75t_SL
+  resized  eco1_413  INVx1_ASAP7_75t_R -> INVx1_ASAP7_75t_SL
+  resized  eco1_417  AO331x1_ASAP7_75t_L -> AO331x1_ASAP7_75t_R
+  resized  eco1_428  AO21x1_ASAP7_75t_R -> AO21x1_ASAP7_75t_L
+  resized  eco1_433  INVx1_ASAP7_75t_R -> INVx1_ASAP7_75t_L
+  resized  eco1_431  AO21x1_ASAP7_75t_R -> AO21x1_ASAP7_75t_L
+  resized  u_out.sat_count\[0\]$_SDFFE_PP0P_  SDFHx1_ASAP7_75t_R -> SDFHx2_ASAP7_75t_R
 
 Results
 -------
