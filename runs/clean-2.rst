@@ -40,8 +40,9 @@ Sign-off
 At 05:46, when this record was written, both sign-off runs were still
 going. Every check that had ended had passed; none had failed.
 The checks not listed below had not ended. The session ended with the runs,
-so the release verdicts of this build were not obtained; the same command
-is the one to run again.
+so the release verdicts of this build were not obtained. The same command
+was run again from commit 950554a as clean-3 (``runs/clean-3.rst``), and
+gave SIGNOFF PASS for both releases.
 
 Release 1.0, ``signoff run signoff/itic.toml --release``::
 

@@ -23,4 +23,5 @@ route-11,45871,final,,19.1,0.0,9.6,0,,,,,pass: first layout of the run-drop and 
 route-12,45466,final,49799,16.5,0.0,9.4,0,0,8583.4,56.0,4.2,pass: SIGNOFF PASS with --record (setup +24.8 ps SS, hold +6.8 ps FF, drop 1.16 %, 9 faults caught)
 clean-1,45466,final,49799,16.5,0.0,9.4,0,0,8583.4,56.0,4.2,pass: make signoff --release from a fresh clone of 0ba79c6; SIGNOFF PASS (30 passed, record 18 of 18), own checks all passed; DEF equal to route-12
 eco1-1,46927,eco,50044,16.5,0.0,9.4,0,0,8616.7,56.1,7.5,"pass: release 1.1 ECO on the routed 1.0 database; 475 cells added, 230 removed, none of 1.0 moved or resized, 1,286 nets rerouted; SIGNOFF PASS with --record (setup +24.6 ps SS, hold +6.9 ps FF, drop 1.16 %)"
-clean-2,45466 / 46927,final,49799 / 50044,,,,,,,,,"in progress at landing: make signoff --release from a fresh clone of e0dd256; 1.0 netlist and DEF equal to route-12, 1.1 equal to eco1-1; own checks of both passed; every sign-off check that had ended passed"
+clean-2,45466 / 46927,final,49799 / 50044,,,,,,,,,"cut off by the session's end in its last sign-off checks (run again as clean-3): make signoff --release from a fresh clone of e0dd256; 1.0 netlist and DEF equal to route-12, 1.1 equal to eco1-1; own checks of both passed; every sign-off check that had ended passed"
+clean-3,45466 / 46927,final,49799 / 50044,16.5,0.0,9.4,0,0,8583.4 / 8616.7,56.0 / 56.1,7.5 / 7.5,"pass: make signoff --release from a fresh clone of 950554a in 142 min; SIGNOFF PASS for itic (30 passed, faults 10 of 10, record 18 of 18) and itic_eco1 (31 passed, frozen 7 of 7, goals 8 of 8, faults 1 of 1); own checks of both passed; 1.0 netlist and DEF equal to route-12, 1.1 equal to eco1-1"
