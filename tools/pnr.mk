@@ -4,7 +4,10 @@ ifndef PNR_MK
 PNR_MK := 1
 
 FLOW_HOME ?= /opt/orfs/flow
-PNR_DIR := $(CURDIR)/build/pnr
+# A speed grade gives its own folder, settings and constraints
+LAYOUT_DIR := build/pnr
+FLOW_CONFIG := flow/config.mk
+PNR_DIR := $(CURDIR)/$(LAYOUT_DIR)
 PNR_RESULTS := $(PNR_DIR)/results/asap7/itic/base
 PNR_NETLIST := build/syn/itic.synth.v
 PNR_SDC := constraints/func.sdc
@@ -18,7 +21,7 @@ PNR_CTS_ARGS := -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_
 # ORFS on laypnr, starting from the synthesized netlist. The -o options keep
 # make from running the flow's own synthesis.
 PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(PNR_DIR) \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(PNR_DIR) \
   OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(PNR_THREADS) \
   CTS_ARGS='$(PNR_CTS_ARGS)' \
   -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
@@ -64,7 +67,7 @@ finish: route
 	$(PNR_FLOW) finish
 	$(call pnr_export,$(PNR_RESULTS))
 
-layout: finish build/pnr/final.png
+layout: finish $(LAYOUT_DIR)/final.png
 
 # Export a results folder as the final design: the DEF written from the
 # database, and the stream with its pin metal on the drawing layers
@@ -88,8 +91,8 @@ eco: $(PNR_RESULTS)/5_route.odb
 # Hand-off views of the final design, each corner's timing model written in
 # a session with that corner alone
 HANDOFF_DIR := build/handoff
-HANDOFF_DEF := build/pnr/final.def
-HANDOFF_GDS := build/pnr/final.gds
+HANDOFF_DEF := $(LAYOUT_DIR)/final.def
+HANDOFF_GDS := $(LAYOUT_DIR)/final.gds
 HANDOFF_FLOW_ARGS :=
 PNR_FINAL = $(shell cat $(PNR_DIR)/final.source 2>/dev/null || echo $(PNR_RESULTS))
 VIEW_FLOW = VIEW_RESULTS=$(PNR_FINAL) VIEW_SDC=$(PNR_DIR)/views.sdc $(PNR_FLOW) $(HANDOFF_FLOW_ARGS)
@@ -97,7 +100,7 @@ VIEW_FLOW = VIEW_RESULTS=$(PNR_FINAL) VIEW_SDC=$(PNR_DIR)/views.sdc $(PNR_FLOW) 
 .PHONY: clocks handoff gds lef lib netlist spef sdc
 
 # Clock latency and skew of the final design
-clocks: build/pnr/final.def
+clocks: $(LAYOUT_DIR)/final.def
 	REPORT_RESULTS=$(PNR_FINAL) $(PNR_FLOW) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clocks > $(PNR_DIR)/clocks.log
 	grep "^clocks:" $(PNR_DIR)/clocks.log
@@ -116,7 +119,7 @@ gds: $(HANDOFF_GDS)
 	cp $< $(HANDOFF_DIR)/itic.gds
 
 # The final design comes from the last finish or ECO
-build/pnr/final.def build/pnr/final.gds:
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds:
 	$(MAKE) --no-print-directory finish
 
 lef: $(PNR_DIR)/views.sdc $(HANDOFF_DEF)
@@ -145,8 +148,10 @@ sdc: $(HANDOFF_DIR)/itic_func.sdc $(HANDOFF_DIR)/itic_shift.sdc
 # serve, because it holds the functional mode alone, with the pins picked at
 # the clock tree stage.
 VIEW_RESULTS ?= $(PNR_FINAL)
-$(HANDOFF_DIR)/itic_%.sdc: constraints/%.sdc flow/handoff_sdc.tcl $(HANDOFF_DEF)
-	VIEW_RESULTS=$(abspath $(VIEW_RESULTS)) VIEW_SDC=$(abspath $<) HANDOFF_SDC=$(abspath $@) $(PNR_FLOW) $(HANDOFF_FLOW_ARGS) \
+$(HANDOFF_DIR)/itic_func.sdc: $(PNR_SDC)
+$(HANDOFF_DIR)/itic_shift.sdc: constraints/shift.sdc
+$(HANDOFF_DIR)/itic_%.sdc: flow/handoff_sdc.tcl $(HANDOFF_DEF)
+	VIEW_RESULTS=$(abspath $(VIEW_RESULTS)) VIEW_SDC=$(abspath $(filter %.sdc,$^)) HANDOFF_SDC=$(abspath $@) $(PNR_FLOW) $(HANDOFF_FLOW_ARGS) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$*
 
 pnr-clean:

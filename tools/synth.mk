@@ -3,6 +3,8 @@
 SYNTH_DIR := build/syn
 SYNTH_THREADS := 8
 SYNTH_VT := RVT LVT SLVT
+# The functional constraints that synthesis reads; a speed grade names its own
+SYNTH_SDC := constraints/func.sdc
 NTAPS ?=
 TRIAL_NTAPS := 8 12 14 16
 
@@ -16,7 +18,7 @@ SYNTH_LIBS := $(foreach vt,$(SYNTH_VT),\
 	$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
 	$(KIT_LIB_DIR)/fakeram_256x64.lib
 
-synth_env = SYNTH_OUT=$(1) SYNTH_NTAPS="$(2)" SYNTH_THREADS=$(SYNTH_THREADS) \
+synth_env = SYNTH_OUT=$(1) SYNTH_NTAPS="$(2)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC=$(SYNTH_SDC) \
 	SYNTH_LIBS="$(strip $(SYNTH_LIBS))" SYNTH_RTL="$(RTL_FILES)"
 
 .PHONY: synth synth-trials equiv
@@ -24,7 +26,7 @@ synth_env = SYNTH_OUT=$(1) SYNTH_NTAPS="$(2)" SYNTH_THREADS=$(SYNTH_THREADS) \
 # Full design at the RTL's NTAPS
 synth: $(SYNTH_DIR)/itic.synth.v $(SYNTH_DIR)/itic.synth.sdc
 
-$(SYNTH_DIR)/itic.synth.v: $(RTL_FILES) design.json constraints/func.sdc tools/synth.tcl tools/synth.mk
+$(SYNTH_DIR)/itic.synth.v: $(RTL_FILES) design.json $(SYNTH_SDC) tools/synth.tcl tools/synth.mk
 	@mkdir -p $(SYNTH_DIR)
 	@rm -rf $(SYNTH_DIR)/stages
 	@echo "synth: gatesyn, log in $(SYNTH_DIR)/synth.log"
@@ -33,7 +35,7 @@ $(SYNTH_DIR)/itic.synth.v: $(RTL_FILES) design.json constraints/func.sdc tools/s
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/counts.txt
 
-$(SYNTH_DIR)/itic.synth.sdc: constraints/func.sdc
+$(SYNTH_DIR)/itic.synth.sdc: $(SYNTH_SDC)
 	@mkdir -p $(SYNTH_DIR)
 	cp $< $@
 
@@ -66,8 +68,8 @@ equiv: $(SYNTH_DIR)/itic.synth.v
 
 # Placed netlist against the RTL, with the scan outputs taken off both
 # sides, since the RTL ties them low and the chains drive them
-EQUIV_PLACED_DIR := build/pnr/equiv
-PLACED_ODB := build/pnr/results/asap7/itic/base/3_place.odb
+EQUIV_PLACED_DIR = $(LAYOUT_DIR)/equiv
+PLACED_ODB = $(PNR_RESULTS)/3_place.odb
 
 .PHONY: equiv-placed
 equiv-placed: $(PLACED_ODB)

@@ -24,7 +24,7 @@ if {$ntaps ne {}} { set parameters [list -parameter NTAPS=$ntaps] }
 read_rtl -top itic {*}$parameters {*}$::env(SYNTH_RTL)
 
 # Read the functional constraints
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Build
 puts "synth: building"
