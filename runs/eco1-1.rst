@@ -183,6 +183,16 @@ cells_moved         0        0      placement of every other cell unchanged
 nets_rerouted       1,286    1,450  clock tree unchanged but for its 32 new sinks
 ==================  =======  =====  =================================================
 
+The two counts of nets differ because they count different things. The
+flow's 998 are the nets that the routing stage chose to route again: the 478
+new nets and the 520 nets of 1.0 that gained or lost a pin or reach a new
+cell. Sign-off's 1,286 compare the final DEF with 1.0's and count every net
+that is new (478), removed (230) or whose wires differ (578). The 578 are the
+520 above and 58 nets whose pins did not change but whose wires the detailed
+router moved to make room. The split comes from a comparison of the NETS
+sections of the two final DEFs, rebuilt for release 1.2 byte for byte as in
+clean-3.
+
 The new read-data cone is deeper than the old one, which costs the clk_fab
 paths 372 ps and the crossing into HRDATA 267 ps, both with wide margins left.
 The new sinks on the leaf nets of the clock tree raise the register and port
