@@ -35,7 +35,7 @@ outline: $(PNR_NETLIST)
 
 # Take a new netlist or SDC in, and drop every stage built from the old one,
 # because the -o options hide the change from the flow
-$(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST) flow/outline.mk flow/config.mk
+$(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST) flow/outline.mk flow/config.mk $(FLOW_CONFIG)
 	mkdir -p $(PNR_RESULTS)
 	rm -f $(PNR_RESULTS)/1_synth.* $(PNR_RESULTS)/[2-6]_*
 	cp $< $@

@@ -3,8 +3,10 @@
 SYNTH_DIR := build/syn
 SYNTH_THREADS := 8
 SYNTH_VT := RVT LVT SLVT
-# The functional constraints that synthesis reads; a speed grade names its own
+# The functional constraints that synthesis reads, and its effort; a speed
+# grade names its own
 SYNTH_SDC := constraints/func.sdc
+SYNTH_EFFORT :=
 NTAPS ?=
 TRIAL_NTAPS := 8 12 14 16
 
@@ -19,6 +21,7 @@ SYNTH_LIBS := $(foreach vt,$(SYNTH_VT),\
 	$(KIT_LIB_DIR)/fakeram_256x64.lib
 
 synth_env = SYNTH_OUT=$(1) SYNTH_NTAPS="$(2)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC=$(SYNTH_SDC) \
+	SYNTH_EFFORT="$(SYNTH_EFFORT)" \
 	SYNTH_LIBS="$(strip $(SYNTH_LIBS))" SYNTH_RTL="$(RTL_FILES)"
 
 .PHONY: synth synth-trials equiv

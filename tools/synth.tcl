@@ -26,9 +26,13 @@ read_rtl -top itic {*}$parameters {*}$::env(SYNTH_RTL)
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# Build
-puts "synth: building"
-synthesize -stages $out_dir/stages
+# Build, at a higher effort where asked
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne {}} {
+    set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+puts "synth: building [expr {$effort eq {} ? {} : "at effort [lindex $effort 1]"}]"
+synthesize {*}$effort -stages $out_dir/stages
 
 # Write the netlist and reports
 write_netlist $out_dir/itic.synth.v
