@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
--include tools/synth.mk
 -include tools/pnr.mk
+-include tools/synth.mk
 -include tools/sim.mk
 -include tools/eco.mk
