@@ -5,7 +5,7 @@ SIGNOFF_ECO_CONFIG := signoff/itic_eco1.toml
 SIGNOFF_OUT := build/signoff
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: all help ci ci-bench ci-early ci-eco signoff own-checks
+.PHONY: all help ci ci-bench ci-base ci-grade ci-early ci-early-1100 ci-eco signoff own-checks
 all: help
 
 help:
@@ -26,6 +26,8 @@ help:
 	@echo "make eco-bench    testbench runs of release 1.1 on its patched copy"
 	@echo "make eco1         release 1.1 as an ECO on the routed 1.0 database"
 	@echo "make handoff-eco1 hand-off views of release 1.1 in build/handoff-eco1"
+	@echo "make g1100-RULE   any rule above for the 1,100 MHz grade, release 1.2, in build/g1100"
+	@echo "make survey-1100  failing paths of a routed layout at the grade's period, by part and cause"
 
 include tools/tools.mk
 -include model/model.mk
@@ -35,49 +37,75 @@ include tools/tools.mk
 -include scripts/scan.mk
 -include scripts/faults.mk
 -include eco/eco.mk
+-include grade/grade.mk
 
 # Continuous integration
-ci: ci-bench
-	$(MAKE) synth place check-layout check-layout-bad slvt-share equiv-placed
-	$(MAKE) ci-early
-	$(MAKE) ci-eco
+# Four parts run side by side, with their thread counts pinned to share 15
+# cores: the bench sign-off with its coverage and mutants, the layout of 1.0
+# and of the speed grade up to placement with their checks and the early
+# sign-off, and the sources and bench of release 1.1.
+CI_THREADS := 4
+CI_BENCH_THREADS := 5
+CI_ECO_THREADS := 2
+
+ci: eco-src
+	@scripts/ci_parts.sh ci-bench ci-base ci-grade ci-eco
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_BENCH_THREADS) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci
+
+ci-base:
+	$(MAKE) synth place check-layout check-layout-bad slvt-share equiv-placed \
+	  SYNTH_THREADS=$(CI_THREADS) PNR_THREADS=$(CI_THREADS)
+	$(MAKE) ci-early
+
+ci-grade:
+	$(MAKE) g1100-synth g1100-place g1100-check-layout g1100-check-layout-bad g1100-slvt-share g1100-equiv-placed \
+	  SYNTH_THREADS=$(CI_THREADS) PNR_THREADS=$(CI_THREADS)
+	$(MAKE) ci-early-1100
 
 # The patches of release 1.1 apply, and its testbench passes on the copy
-ci-eco: eco-src
-	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-eco1
+ci-eco:
+	signoff run $(SIGNOFF_ECO_CONFIG) -j $(CI_ECO_THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-eco1
 
 ci-early:
-	signoff run $(SIGNOFF_CONFIG) --early build/pnr/placed.def --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_THREADS) --early build/pnr/placed.def --out $(SIGNOFF_OUT)/early
 
-# Whole sign-off of release 1.0 and of its ECO, release 1.1, from a clean
-# checkout, then the project's own checks of both layouts. Each
-# check runs even when one before it fails, and the target fails if any did.
+ci-early-1100:
+	signoff run $(GRADE_CONFIG) -j $(CI_THREADS) --early $(GRADE_DIR)/pnr/placed.def --out $(SIGNOFF_OUT)/early-1100
+
+# Whole sign-off of release 1.0, of its ECO release 1.1 and of the 1,100 MHz
+# grade release 1.2, from a clean checkout, then the project's own checks of
+# the three layouts. Each check runs even when one before it fails, and the
+# target fails if any did.
 OWN_CHECKS := model-loop xcheck check-layout check-layout-bad slvt-share clocks scan-shift scan-shift-bad \
   check-views check-views-bad sram-reads
 
 # The scan netlist is written first, because a planted fault in the sign-off
-# run starts from it. SIGNOFF_FLAGS takes --record or --release.
-SIGNOFF_THREADS := 6
+# run starts from it. SIGNOFF_FLAGS takes --record or --release. The three
+# runs share the machine's 15 cores.
+SIGNOFF_THREADS := 5
 SIGNOFF_FLAGS :=
 
-# Both sign-off runs go side by side, each with its own log, while the own
-# checks run; the verdicts are printed at the end.
-signoff: layout handoff $(SCAN_DIR)/routed.v eco1 handoff-eco1
+# The three sign-off runs go side by side, each with its own log, while the
+# own checks run; the verdicts are printed at the end.
+signoff: layout handoff $(SCAN_DIR)/routed.v eco1 handoff-eco1 g1100-layout g1100-handoff
 	@mkdir -p $(SIGNOFF_OUT)
-	@echo "signoff: itic and itic_eco1 side by side, logs in $(SIGNOFF_OUT)/itic.log and itic_eco1.log"
+	@echo "signoff: itic, itic_eco1 and itic_1100 side by side, logs in $(SIGNOFF_OUT)/*.log"
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/itic \
 	  > $(SIGNOFF_OUT)/itic.log 2>&1 & base=$$!; \
 	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/itic_eco1 \
 	  > $(SIGNOFF_OUT)/itic_eco1.log 2>&1 & eco=$$!; \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/itic_1100 \
+	  > $(SIGNOFF_OUT)/itic_1100.log 2>&1 & grade=$$!; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-eco1 || status=1; \
+	$(MAKE) own-checks-1100 || status=1; \
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
-	cat $(SIGNOFF_OUT)/itic.log $(SIGNOFF_OUT)/itic_eco1.log; \
+	wait $$grade || status=1; \
+	cat $(SIGNOFF_OUT)/itic.log $(SIGNOFF_OUT)/itic_eco1.log $(SIGNOFF_OUT)/itic_1100.log; \
 	exit $$status
 
 own-checks:

@@ -9,24 +9,31 @@ ECO_COPIED := rtl tb model doc sim tests
 
 # Copy the released sources and apply every patch of eco/. The copy is made
 # again only when the content of a patch or of a copied file changes, since a
-# fresh checkout gives every file a new date.
+# fresh checkout gives every file a new date. The digest is written under a
+# name of its own shell first, because several rules may ask for it at once.
 $(ECO_DIR)/inputs.sha: FORCE
 	@mkdir -p $(ECO_DIR)
-	@find $(ECO_COPIED) $(ECO_PATCHES) eco/eco.mk -type f -not -name '*.pyc' | sort | xargs sha256sum > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@new=$@.$$$$; find $(ECO_COPIED) $(ECO_PATCHES) eco/eco.mk -type f -not -name '*.pyc' | sort | xargs sha256sum > $$new; \
+	  cmp -s $$new $@ && rm $$new || mv $$new $@
 
+# Build the copy beside the old one, and bring over only the files whose
+# content changed, so that rules that go by date (the speed grade's synthesis
+# reads the patched RTL) see no change after an edit of the documents alone
+ECO_STAGE := $(ECO_DIR)/stage
 $(ECO_DIR)/applied: $(ECO_DIR)/inputs.sha
 	@echo "eco-src: copy of the sources with $(words $(ECO_PATCHES)) patches"
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r $(ECO_COPIED) $(ECO_SRC)/
+	@rm -rf $(ECO_STAGE) && mkdir -p $(ECO_STAGE) $(ECO_SRC)
+	@cp -r $(ECO_COPIED) $(ECO_STAGE)/
 	@for patch in $(ECO_PATCHES); do \
 	  echo "eco-src: apply $$patch"; \
-	  patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; \
+	  patch -p1 -s -d $(ECO_STAGE) < $$patch || exit 1; \
 	done
 	@echo "eco-src: regenerate the cases from the patched model"
-	@python3 -B $(ECO_SRC)/model/gen_cases.py --out $(ECO_SRC)/tests/cases > $(ECO_DIR)/cases.log 2>&1 \
+	@python3 -B $(ECO_STAGE)/model/gen_cases.py --out $(ECO_STAGE)/tests/cases > $(ECO_DIR)/cases.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/cases.log; exit 1; }
 	@grep -h "replay on a fresh model" $(ECO_DIR)/cases.log | sort | uniq -c
+	@rsync -rc --delete --out-format="eco-src: new %n" $(ECO_STAGE)/ $(ECO_SRC)/ | grep -v "/$$" || true
+	@rm -rf $(ECO_STAGE)
 	@touch $@
 
 eco-src: $(ECO_DIR)/applied

@@ -2,11 +2,11 @@
 
 .PHONY: placed-image picture
 
-placed-image: build/pnr/placed.def
+placed-image: $(LAYOUT_DIR)/placed.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7 \
-	  LAYOUT=build/pnr/placed.def IMAGE=build/pnr/placed.png openroad -exit flow/image.tcl
+	  LAYOUT=$< IMAGE=$(LAYOUT_DIR)/placed.png openroad -exit flow/image.tcl
 
-build/pnr/final.png: build/pnr/final.def
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7 \
 	  LAYOUT=$< IMAGE=$@ openroad -exit flow/image.tcl
 

@@ -24,6 +24,7 @@ report_worst_slack -min -digits 1
 foreach side {u_up u_lo} {
   puts "timing: $side offset loop [worst_slack_to $side.u_tracker.offset_q*]"
   puts "timing: $side slip select [worst_slack_to $side.u_tracker.slip_q*]"
+  puts "timing: $side phase loop [worst_slack_to $side.u_tracker.phase*]"
   puts "timing: $side accumulator loop [worst_slack_to $side.u_lms.acc*]"
 }
 report_checks -path_delay max -group_path_count 3 -format end

@@ -2,18 +2,18 @@
 
 .PHONY: check-layout check-layout-bad slvt-share
 
-check-layout: build/pnr/placed.def build/pnr/floorplan.def
-	python3 scripts/check_layout.py --def build/pnr/placed.def --floorplan build/pnr/floorplan.def
+check-layout: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/floorplan.def
+	python3 scripts/check_layout.py --def $(LAYOUT_DIR)/placed.def --floorplan $(LAYOUT_DIR)/floorplan.def
 
 # Move HWRITE off the west edge in a copy of the placed design, and pass only
 # if the check then fails
-check-layout-bad: build/pnr/placed.def build/pnr/floorplan.def
+check-layout-bad: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/floorplan.def
 	awk '/^ *- HWRITE /{moved = 1} moved && /FIXED \(/{sub(/FIXED \( [0-9]+ [0-9]+ \)/, "FIXED ( 30000 12 )"); moved = 0} {print}' \
-	  build/pnr/placed.def > build/pnr/bad_pin.def
-	! python3 scripts/check_layout.py --def build/pnr/bad_pin.def --floorplan build/pnr/floorplan.def
+	  $(LAYOUT_DIR)/placed.def > $(LAYOUT_DIR)/bad_pin.def
+	! python3 scripts/check_layout.py --def $(LAYOUT_DIR)/bad_pin.def --floorplan $(LAYOUT_DIR)/floorplan.def
 
-slvt-share: build/pnr/placed.def
-	python3 scripts/slvt_share.py build/pnr/placed.def
+slvt-share: $(LAYOUT_DIR)/placed.def
+	python3 scripts/slvt_share.py $(LAYOUT_DIR)/placed.def
 
 # Hand-off views
 
@@ -26,8 +26,8 @@ VIEWS_CHECK_DIR := build/views-check
 # the die and the pin lists
 check_views = python3 scripts/check_views.py --lef $(1) \
   --lib $(VIEWS_DIR)/itic_ss.lib --lib $(VIEWS_DIR)/itic_ff.lib --netlist $(VIEWS_DIR)/itic.v \
-  --def build/pnr/final.def --outline flow/outline.mk \
-  --pins pins/west.txt pins/south.txt --sdc constraints/func.sdc \
+  --def $(LAYOUT_DIR)/final.def --outline flow/outline.mk \
+  --pins pins/west.txt pins/south.txt --sdc $(PNR_SDC) \
   --handoff $(2) --handoff-sdc $(2)/itic_func.sdc $(2)/itic_shift.sdc
 
 check-views:

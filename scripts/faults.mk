@@ -20,5 +20,5 @@ fault-scan-stuck-se: $(SCAN_DIR)/routed.v $(SCAN_COPIES)
 # Turn the first SRAM so that its pins face east
 fault-layout-sram:
 	awk '$$3 == "fakeram_256x64" && !turned {turned = sub(/ N ;$$/, " S ;")} {print}' \
-	  build/pnr/placed.def > build/pnr/placed.def.bad
-	mv build/pnr/placed.def.bad build/pnr/placed.def
+	  $(LAYOUT_DIR)/placed.def > $(LAYOUT_DIR)/placed.def.bad
+	mv $(LAYOUT_DIR)/placed.def.bad $(LAYOUT_DIR)/placed.def

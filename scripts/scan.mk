@@ -9,7 +9,7 @@ SCAN_THREADS := 4
 .PHONY: scan-shift scan-shift-bad
 
 # Write the routed netlist from the final DEF, of 1.0 unless told otherwise
-SCAN_LAYOUT := build/pnr/final.def
+SCAN_LAYOUT := $(LAYOUT_DIR)/final.def
 $(SCAN_DIR)/routed.v: $(SCAN_LAYOUT) scripts/scan/write_netlist.tcl
 	@mkdir -p $(SCAN_DIR)
 	@echo "scan: netlist from $<"
