@@ -394,6 +394,144 @@ model-loop`` at NTAPS 14, which applies the bounds of the loop figures in
      - edges (release 1.1), whose saturate case takes a snapshot after the
        reset and reads 0, and rdreset (release 1.1)
 
+Speed grade plan
+----------------
+
+The plan of the 1,100 MHz grade (:doc:`plan`, section Speed grade) was read
+against the specification and the grade's limits by a reviewer with no part
+in it, after the survey of the routed 1.1 layout at 909 ps and the grade's
+first synthesis, and before the grade's first layout. The review found G1 to
+G14. The plan as it now stands has the fixes, and the first layout, grade-1
+(``runs/grade-1.rst``), was run with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 40 18
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The survey's tracker part held the design's worst end (the centring
+       term), the rate path that synthesis names and the phase loop, a
+       one-cycle recurrence that makes ``step_q``, under one wrong name, and
+       no closing move aimed at them.
+     - high
+     - The survey splits the tracker into the centring term, the rate, the
+       phase loop and the slip count. The phase loop is reported per side
+       with the offset and accumulator loops, and ``make loops-1100`` fails
+       if any of them is negative.
+     - survey of 1.1 at 909 ps, grade-1 loop report (phase loop +98.7 and
+       +77.5 ps)
+   * - G2
+     - The attempts did not follow the survey's causes. The Vt step covered
+       the loop cones only, a region had no ground in the survey, and the
+       higher synthesis effort that synthesis itself suggests (FLOW-044) was
+       not tried.
+     - high
+     - Synthesis at 1.0's effort and at high effort were both placed, and
+       the better one was taken on. Vt and sizing cover every failing part.
+       The tree attempt is judged after the tree, and a region is a
+       condition that the placed layout must show, not an attempt.
+     - grade-1: placed at -27.3 ps (effort of 1.0) and -6.2 ps (high)
+   * - G3
+     - The wire rule counted net delay only, so the load that long nets put
+       on their drivers was counted as cell delay, and the fan-out list left
+       out its largest group, the tap bits of ``acc``.
+     - medium
+     - The survey counts wire also where wires take over a third of the
+       load that a path's cells drive, and records both capacitances for
+       every end. The plan lists the fan-out nets by the ends they feed.
+     - survey of 1.1 at 909 ps (wire on 41 ends, 25 % of the load)
+   * - G4
+     - The gates were 1.0's, not derived, the placement gate did not allow
+       for the tree's derate, the global-route gate had no bound on TNS or
+       ends, and the tree attempt could not be judged at placement.
+     - medium
+     - Gates at placement, after the tree and at global route, derived from
+       route-7, the ECO trial and the survey's tree cost, each with a TNS
+       bound, and an end count at global route.
+     - grade-1, every gate met
+   * - G5
+     - The plan said that the accumulator loop pays no derate into ``acc``,
+       but every failing ``acc`` path runs between taps up to three apart,
+       never from a flop to itself.
+     - medium
+     - The claim is gone, and the plan gives the derate that the worst
+       accumulator path pays (20.4 ps).
+     - survey of 1.1 at 909 ps
+   * - G6
+     - Hold at FF was not assessed, although faster cells shorten the min
+       paths and 1.0 signed off with +6.8 ps.
+     - medium
+     - The survey also runs at FF alone for hold, and each record gives the
+       FF hold slack and the hold buffers.
+     - survey of 1.1 (+9.0 ps at FF), grade-1 (+9.1 ps at FF, sign-off)
+   * - G7
+     - Scan, the scan_en tree, shift mode, the grade's sign-off and the loop
+       report per side were missing from the plan.
+     - medium
+     - The plan has an item for each.
+     - grade-1: scan shift through all eight chains, sign-off of
+       ``signoff/itic_1100.toml``
+   * - G8
+     - A change of ``grade/config.mk`` did not drop the grade's stale
+       stages, and the knobs of an attempt sat in files shared with 1.0.
+     - medium
+     - The stage rule depends on the settings file in use. The synthesis
+       effort is a grade setting. The 1.0 and 1.1 netlists and DEFs were
+       rebuilt with the new rules and are byte for byte those of clean-3.
+     - rebuilt 1.0 and 1.1 (sha256 98315abd..., 287f1364..., 312d29f0...,
+       3842374b...)
+   * - G9
+     - The survey wrote its log into 1.0's layout folder.
+     - low
+     - The survey runs in the grade's folder.
+     - survey of 1.1
+   * - G10
+     - Some ranges quoted from the survey did not match its paths, and the
+       SRAM slacks were not marked as estimates.
+     - low
+     - The ranges are those of the reports, and the SRAM figures are marked.
+     - survey of 1.1
+   * - G11
+     - The 25 % SLVT gate at placement had no check.
+     - low
+     - ``make slvt-1100`` checks the placed layout at 25 % and the final one
+       at 35 %.
+     - grade-1 (10.4 % placed, 8.2 % final)
+   * - G12
+     - ``func_1100.sdc`` tightened the ``HRESETn`` bound, a fabric-domain
+       path, to the read period.
+     - low
+     - That bound stays at 1,000 ps.
+     - sign-off sdc check of grade-1
+   * - G13
+     - The plan gave no step for an RTL change that the grade might need.
+     - low
+     - The record describes such a change and its latency cost, and the
+       change is not made.
+     - not needed, grade-1 closed
+   * - G14
+     - The drop estimate scaled the whole 1.0 figure by the clock and left
+       out the added leakage.
+     - low
+     - The plan states the scaling and its caveat and leaves the figure to
+       sign-off.
+     - grade-1 sign-off ir check
+
+The grade's sign-off found one more fault, in the testbench. At 0.909 ns, with
+HCLK at 4 ns, the runs rdreset and fabreset fail. rdreset polls STATUS.ACTIVE
+for 0 after a frame without first seeing it rise through the crossing, so at
+this clock ratio it pushes its next frame into the active one, whose sync the
+design misses as the specification says. fabreset times a fabric reset
+against a frame that has already ended. Both hang on the phase of the clocks:
+rdreset passes at 0.93 ns and above. The testbench is locked for the grade,
+so the two runs, and the coverage, mutants and gate-level checks that replay
+them, stand in ``tb/pending`` (``runs/grade-1.rst``).
+
 The review also recomputed the following and found them sound, and the design
 has since measured most of them. Sample in to sample out takes 7 of the 8
 allowed cycles, and the bench measures 7. The 32-entry history covers ERR_LAG

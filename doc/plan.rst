@@ -334,6 +334,225 @@ netlist at 14, with the step and centring terms and the finished control
 logic, has 45,524 cells, and its routed layout has 50,172 placed cells
 (route-7).
 
+Speed grade
+-----------
+
+The 1,100 MHz grade (4.4 GS/s) is release 1.1 bit for bit, laid out again
+for a read clock of 909 ps in the outline, pins and pin order of release
+1.0, so that its LEF equals 1.0's. No RTL or test changes for it. The period
+is set once, in ``constraints/func_1100.sdc``, and the bounds of one read
+period on ``rst_rd_n`` and on both crossings follow it. The ``HRESETn`` bound
+stays at 1,000 ps, because that path lies in the fabric domain. The grade's
+layout settings are in ``grade/config.mk`` and its rules in
+``grade/grade.mk``. ``make g1100-RULE`` runs any rule of release 1.0 with
+the grade's netlist, constraints, settings and folder (``build/g1100``), so
+1.0's constraints and results do not change. The 1.0 and 1.1 netlists and
+final DEFs were rebuilt with these rules and are byte for byte those of
+clean-3.
+
+At 909 ps, (909 - 30) / 1.05 = 837 ps remain for clock-to-Q, logic and setup
+on a register-to-register path, against 924 ps at 1.0 GHz. That is 87 ps
+(9.4 %) less, or about one full-adder sum in LVT.
+
+What fails at 909 ps
+~~~~~~~~~~~~~~~~~~~~
+
+You get these figures with ``make survey-1100``. It loads the routed
+release 1.1 (``build/pnr/results/asap7/itic/eco1``) with its extracted
+parasitics and ``func_1100.sdc``, first at SS alone for setup and then at FF
+alone for hold (``flow/grade_survey.tcl``). Every failing setup end is sorted
+by the part of the design it ends in, and by the cause on the worst path into
+it:
+
+* clock, if its capture clock arrives earlier than its launch clock by more
+  than the miss, with both taken midway between their early and late
+  arrivals so that the derate does not count as skew;
+* wire, if net delays take over a third of the path, or wires over a third of
+  the capacitance that the path's cells drive;
+* fan-out, if a net on the path has more than 16 loads;
+* logic depth otherwise.
+
+The whole design misses by 74.5 ps, with a TNS of -14,496 ps over 561 ends,
+all of them ``clk_rd`` register-to-register paths.
+
+=================  ====  ==========  ========  ======  ==============================
+part               ends  worst (ps)  TNS (ps)  arcs    causes (ends)
+=================  ====  ==========  ========  ======  ==============================
+accumulator loop   377   -64.0       -8,376    21      fan-out 185, depth 154,
+                                                       wire 35, clock 3
+centring term      44    -74.5       -2,460    23      fan-out 43, depth 1
+rate               16    -67.1       -778      27      depth
+products           33    -60.8       -991      22      fan-out 23, depth 10
+FIR first stage    34    -55.1       -796      20      fan-out 29, wire 4, clock 1
+FIR second stage   26    -46.8       -752      24      depth
+gradient sum       17    -30.0       -153      19      fan-out 16, clock 1
+pd sum             4     -30.0       -78       20      depth 3, clock 1
+slip count         2     -22.9       -27       19      depth
+phase loop         3     -22.4       -45       22      depth
+window             2     -18.8       -29       26      wire
+output             3     -6.3        -12       30      clock
+=================  ====  ==========  ========  ======  ==============================
+
+``arcs`` is the average count of timing arcs on the worst paths, so a full
+adder with both outputs on a path counts twice. The accumulator loop starts
+at ``acc`` (241 ends), at the stencil copies ``step_copy`` (91) and at ``ga``
+(45). The ``acc`` paths run between taps up to three apart, never from a flop
+to itself, so they pay the derate of the unshared tree like any other path.
+The centring term is ``u_tracker.centre``, ``difference`` and ``total``, fed
+from the taps and from ``unslipped``. The rate is formed from ``freq_q``, and
+its path is also the latest one that synthesis names at 909 ps. The phase
+loop (``phase`` to ``phase``, which makes ``step_q``) is a one-cycle loop like
+the offset and accumulator loops, so it is reported with them. The offset
+loop and the slip select have no failing end. The groups that might have
+failed but did not are these.
+
+==============================  ==========
+group                           worst (ps)
+==============================  ==========
+from input ports                +36.3
+to output ports                 +79.0
+from SRAM outputs (estimate)    +267.8
+into SRAM inputs (estimate)     +318.0
+``clk_rd`` to ``clk_fab``       +82.0
+``clk_fab`` to ``clk_fab``      +327.0
+``clk_fab`` to ``clk_rd``       +553.6
+hold at FF                      +9.0
+==============================  ==========
+
+The SRAM figures rest on the SRAM's typical-only view with its 10 % derate.
+At FF two hold ends lie under the flow's 10 ps margin and none fails.
+
+Net delays add up to under 10 ps on 493 of the 561 paths, and to 19.4 ps at
+most. Wires are 25 % of the capacitance that the failing paths drive, and
+over a third on 41 of them, which the table counts as wire. Skew takes at
+most 7.0 ps from any path. The unshared part of the tree costs 7 to 27 ps on
+the worst path of each part through the derate (launch late arrival against
+capture early arrival with the common part given back), 20.4 ps on the worst
+accumulator path. The depth class is made of ripple chains of ``FAx1`` cells
+at 22 to 77 ps an arc, mostly in RVT and LVT, behind ``SDFH`` clock-to-QN of
+68 to 118 ps. The fan-out class is led by the tap bits of ``acc`` (151 ends,
+17 to 27 loads), then the stencil copies (68 ends, up to 64 loads),
+``bc_error`` (23), ``unslipped`` (16, up to 27 loads), ``win_mask`` and
+``win_bit`` (29, 18 to 36 loads) and ``bc_mask`` and ``bc_bit`` (16).
+
+How each class closes
+~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis at 909 ps
+   The grade is synthesized from the release 1.1 sources with 1.0's script
+   and ``func_1100.sdc``, so the adders are built again for 909 ps, not sized
+   up from 1,000. At 1.0's effort the netlist has 46,875 cells, 12.3 % SLVT
+   and an estimate of -38 ps. Synthesis suggests a higher effort for this
+   miss (FLOW-044), and at high effort it has 45,057 cells, 8.3 % SLVT and
+   an estimate of -59 ps, with better stage estimates on both accumulator
+   loops (-55 and -49 ps against -85 and -85) and the products, and worse
+   ones on the gradient sum. The estimates disagree with each other, so both
+   netlists are placed and the better placed layout is taken on. The effort
+   is a grade setting (``GRADE_SYNTH_EFFORT``), which leaves 1.0's synthesis
+   as it is. This is the first move against the depth class.
+
+Vt within the SLVT share
+   Repair after placement and after the tree may swap any cell to LVT or
+   SLVT, on every failing part and not only on the loops. SLVT must stay
+   under 35 % of cells. The grade aims at 25 % or less at placement, so that
+   the tree, hold repair and the final ECO keep room. ``make slvt-1100``
+   checks the placed layout at 25 % and the final one at 35 %.
+
+Sizing and buffering
+   Repair after placement and after the tree (1.0's ``repair_timing_helper``
+   in ``flow/cts_repair.tcl``) sizes the chains and buffers or clones the
+   drivers of the fan-out class, the tap bits first. The stencil and slip
+   copies stay as the RTL has them, one per tap pair. Layout makes no
+   register copies, because each copy would need its own proof against the
+   RTL.
+
+Loop cones around their flops
+   Timing-driven placement keeps each side's accumulators, stencil copies
+   and ``ga`` together. The survey counts wire on 41 ends only, so no region
+   is planned. One is added only if the grade's own placed layout shows a
+   loop's cone spread so that wires take over a third of its load on most of
+   its failing ends.
+
+Tracker paths
+   The centring term, the rate and the phase loop take the same synthesis,
+   Vt and sizing moves. None of them can take a pipeline register without an
+   RTL change, and the latency limits leave no room for one.
+
+SRAM side, ports and the crossings
+   These paths keep more than 36 ps at 909 ps on the 1.1 layout. The SRAM
+   clocks keep 1.0's target of 50 ps ahead of the register mean (60 to 70 ps
+   measured in 1.0). The input budgets stay 400 and 500 ps in ns, so the
+   input paths lose the whole 91 ps of the period and are watched at each
+   stage.
+
+Hold at FF
+   The faster cells shorten the min paths. The flow keeps its 10 ps hold
+   margin at FF, and each record gives the FF hold slack, the count of hold
+   buffers and the setup that hold repair cost.
+
+Clock tree
+   The tree is built as in 1.0 (``BUFx4`` to ``BUFx12`` in LVT, wires priced
+   on M5, skew bound 40 ps). Its insertion delay of about 280 ps sets the 7
+   to 27 ps derate cost above. A shallower tree is an attempt of its own,
+   judged after the tree stage, where that cost first shows.
+
+Scan, the scan_en tree and shift
+   The flops are swapped to scan flops after the floorplan and stitched into
+   eight chains by place after global placement, and the ``scan_en`` tree is
+   built ahead of repair, by 1.0's scripts in the grade's folder. Shift mode
+   is signed off with the unchanged ``shift.sdc`` at 100 MHz, and
+   ``make g1100-scan-shift`` shifts through every chain of the routed
+   netlist.
+
+Macros and power grid
+   No report calls for a change. The SRAMs keep 1.0's places and the grid
+   stays as it is. The static drop was 1.16 % at 1.0 GHz (route-12). Scaled
+   by the clock alone it would be about 1.3 % against the 3 % limit, but the
+   larger LVT and SLVT share adds leakage at 100 C and the repair adds
+   buffers, so the figure is left to sign-off.
+
+Sign-off and loop report
+   The grade is signed off by ``signoff/itic_1100.toml``, which includes
+   the grade's locked limits and keeps 1.0's ports, pins, pin order and
+   outline under ``[frozen]``. The flow's final report gives the offset
+   loop, the slip select, the phase loop and the accumulator loop of each
+   side at SS, and ``make loops-1100`` fails if any is negative.
+
+Gates and attempts
+~~~~~~~~~~~~~~~~~~
+
+You judge each layout at placement, after the tree and at global route
+before routing it in detail. The gates come from the record of 1.0 and
+from the survey. Route-7 went from +11.7 ps placed (place-2) to +18.1 ps
+after the tree and +17.5 ps at the end of the flow, and the ECO trial
+(``runs/eco-1.rst``) gained +12.7 ps. The tree costs 7 to 27 ps of derate
+that placement, with ideal clocks, does not see.
+
+=============  =============  ==========  =====================================
+stage          worst setup    TNS         other
+=============  =============  ==========  =====================================
+placement      -30 ps         -3,000 ps   SLVT at most 25 %, utilization under
+                                          65 %
+tree           -15 ps         -300 ps     hold at FF met with the 10 ps margin
+global route   -10 ps         -100 ps     no overflow, at most 50 failing ends
+=============  =============  ==========  =====================================
+
+The last misses are mended by a scripted ECO stage on the routed database.
+Hold is checked at SS and FF with 8 ps of uncertainty.
+
+If a gate is missed, the next attempt takes on the cause that the layout
+shows, by class and TNS: Vt and sizing over every failing part within the
+SLVT share, a shallower clock tree judged after the tree stage, and repair
+aimed at the fan-out nets named above. A region for a loop's cone is not an
+attempt of its own but a condition that the placed layout must show. Each
+attempt has a run record in ``runs/``. If 909 ps is still missed after three
+such attempts, the best figure stands in the pending list with its cause,
+the README gives the shortest period that the best routed layout closes at,
+and the hand-off is written from it. If a part cannot close without an RTL
+change, the record describes the change that would close it and its cost in
+latency against the specification, and the change is not made.
+
+
 Verification
 ------------
 

@@ -25,3 +25,6 @@ clean-1,45466,final,49799,16.5,0.0,9.4,0,0,8583.4,56.0,4.2,pass: make signoff --
 eco1-1,46927,eco,50044,16.5,0.0,9.4,0,0,8616.7,56.1,7.5,"pass: release 1.1 ECO on the routed 1.0 database; 475 cells added, 230 removed, none of 1.0 moved or resized, 1,286 nets rerouted; SIGNOFF PASS with --record (setup +24.6 ps SS, hold +6.9 ps FF, drop 1.16 %)"
 clean-2,45466 / 46927,final,49799 / 50044,,,,,,,,,"cut off by the session's end in its last sign-off checks (run again as clean-3): make signoff --release from a fresh clone of e0dd256; 1.0 netlist and DEF equal to route-12, 1.1 equal to eco1-1; own checks of both passed; every sign-off check that had ended passed"
 clean-3,45466 / 46927,final,49799 / 50044,16.5,0.0,9.4,0,0,8583.4 / 8616.7,56.0 / 56.1,7.5 / 7.5,"pass: make signoff --release from a fresh clone of 950554a in 142 min; SIGNOFF PASS for itic (30 passed, faults 10 of 10, record 18 of 18) and itic_eco1 (31 passed, frozen 7 of 7, goals 8 of 8, faults 1 of 1); own checks of both passed; 1.0 netlist and DEF equal to route-12, 1.1 equal to eco1-1"
+survey-1100,46927,final,50044,-74.5,-14495.9,9.0,0,0,8616.7,56.1,7.5,"survey: routed release 1.1 timed at 909 ps, SS alone for setup and FF alone for hold; 561 failing ends, all clk_rd register to register, accumulator loop 377 of them"
+place-g1-med,46875,place,49789,-27.3,-30.5,,,,,56.0,7.3,"not taken on: the grade synthesized at 1.0's effort, placed at 909 ps beside grade-1"
+grade-1,45057,final,49389,12.5,0.0,9.3,0,0,8599.5,56.2,8.2,"timing closed at 909 ps: synthesis at high effort, placed -6.2 ps, tree +19.6 ps, route clean; sign-off setup +21.8 ps SS, hold +9.1 ps FF, drop 1.20 %; SIGNOFF FAIL on the testbench runs rdreset and fabreset at 0.909 ns alone, listed in tb/pending"
