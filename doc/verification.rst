@@ -235,3 +235,42 @@ take 71 cycles more, the synchronized ACTIVE follows within two HCLK cycles
 (8 ns), and one poll takes 8 ns, which comes to about 90 ns. A frame that is
 still active 2 us after the write fails the run, and the rest of the run is
 skipped.
+
+Speed grade
+-----------
+
+Sign-off plays the same testbench on the 1,100 MHz grade (release 1.2) with
+clk_rd at 0.909 ns and HCLK at 4 ns. Ten of the twelve runs pass bit-exact.
+rdreset and fabreset fail at this clock ratio, because the testbench times
+two of its steps for the ratio of 1.0 GHz, and the testbench is locked for
+the grade. rdreset polls STATUS.ACTIVE for 0 after a frame without first
+seeing it rise, so it can push its next frame into an active one, and
+fabreset times a fabric reset against a frame that has already ended. The
+RTL simulation has no delays, and the failures follow the phase of the two
+clocks (rdreset passes at 0.93, 0.95, 0.98 and 1.0 ns and fails at 0.92 and
+0.909 ns). The two runs and the coverage, mutants and gate-level checks that
+replay them are listed in ``tb/pending`` (``runs/grade-1.rst``).
+
+Continuous integration
+----------------------
+
+``make ci`` runs four parts side by side, each with its thread count pinned
+so that they share the 15 cores, and prints the time of each
+(``scripts/ci_parts.sh``).
+
+=========  ===============================================  =======  ====
+part       contents                                         threads  time
+=========  ===============================================  =======  ====
+ci-bench   lock, design, bench, coverage and mutants of     5        796 s
+           ``signoff/itic.toml``
+ci-base    synthesis and placement of 1.0, the layout and   4        225 s
+           SLVT checks, the placed-netlist proof, the
+           early sign-off
+ci-grade   the same for the 1.2 grade                       4        236 s
+ci-eco     lock, design and bench of release 1.1            2        542 s
+=========  ===============================================  =======  ====
+
+``.ci/run`` from a fresh clone of commit f85d7f4 with an empty HOME took
+805 s in all (13.4 minutes), against 56 minutes for the serial CI of
+release 1.1. It ran beside a sign-off run of the grade, and in its last
+minutes beside the release build, so the figure is on the high side. The bench part sets the time, and most of it is the mutants.
