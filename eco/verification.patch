@@ -1,5 +1,5 @@
---- a/doc/verification.rst	2026-12-22 00:54:10.166907811 +0000
-+++ b/doc/verification.rst	2026-12-22 01:11:54.913300230 +0000
+--- a/doc/verification.rst	2026-12-22 21:15:12.589118222 +0000
++++ b/doc/verification.rst	2026-12-22 21:15:12.590092099 +0000
 @@ -33,7 +33,10 @@
  ``C``, ``E``, ``Q`` and ``N`` lines stand only where the read domain is idle
  (no frame active); the testbench holds every stream valid at 0 while it runs
@@ -55,11 +55,10 @@
  releases ``HRESETn`` 0.1 ns after an HCLK rising edge, as a flip-flop on HCLK
  would. Among others, the ``fabreset`` run makes the timing checks below.
  
-@@ -235,3 +250,40 @@
- (8 ns), and one poll takes 8 ns, which comes to about 90 ns. A frame that is
+@@ -236,6 +251,43 @@
  still active 2 us after the write fails the run, and the rest of the run is
  skipped.
-+
+ 
 +Saturation count
 +----------------
 +
@@ -96,3 +95,7 @@
 +``make eco-bench`` builds it in ``build/eco/tb`` and plays every run.
 +Sign-off's fault ``sat_increment_dropped`` leaves lane 3 out of the count and
 +expects the ``edges`` run to fail.
++
+ Speed grade
+ -----------
+ 
