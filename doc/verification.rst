@@ -258,19 +258,21 @@ Continuous integration
 so that they share the 15 cores, and prints the time of each
 (``scripts/ci_parts.sh``).
 
-=========  ===============================================  =======  ====
-part       contents                                         threads  time
-=========  ===============================================  =======  ====
-ci-bench   lock, design, bench, coverage and mutants of     5        796 s
+=========  ===============================================  =======  =====  =====
+part       contents                                         threads  run 1  run 2
+=========  ===============================================  =======  =====  =====
+ci-bench   lock, design, bench, coverage and mutants of     5        796 s  878 s
            ``signoff/itic.toml``
-ci-base    synthesis and placement of 1.0, the layout and   4        225 s
+ci-base    synthesis and placement of 1.0, the layout and   4        225 s  251 s
            SLVT checks, the placed-netlist proof, the
            early sign-off
-ci-grade   the same for the 1.2 grade                       4        236 s
-ci-eco     lock, design and bench of release 1.1            2        542 s
-=========  ===============================================  =======  ====
+ci-grade   the same for the 1.2 grade                       4        236 s  262 s
+ci-eco     lock, design and bench of release 1.1            2        542 s  630 s
+=========  ===============================================  =======  =====  =====
 
-``.ci/run`` from a fresh clone of commit f85d7f4 with an empty HOME took
-805 s in all (13.4 minutes), against 56 minutes for the serial CI of
-release 1.1. It ran beside a sign-off run of the grade, and in its last
-minutes beside the release build, so the figure is on the high side. The bench part sets the time, and most of it is the mutants.
+Both runs were ``.ci/run`` from a fresh clone with an empty HOME. Run 1, on
+commit f85d7f4, took 805 s in all beside a sign-off run of the grade. Run 2,
+on commit 87a645a, whose build and CI files are those of the commit that
+adds this table, took 887 s (14.8 minutes) with the machine otherwise idle.
+The serial CI of release 1.1 took 56 minutes. The bench part sets the time,
+and most of it is the mutants.
