@@ -14,6 +14,7 @@ help:
 	@echo "make model-loop   tracking-loop figures from the reference model"
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make bench        testbench runs on the RTL (Verilator)"
+	@echo "make phase-runs   every run at 1.0 and 0.909 ns and four HCLK start phases; eco-phase-runs for 1.1"
 	@echo "make sram-reads   every run again with the check of the SRAM reads"
 	@echo "make xcheck       four-state run: no unknown control output after reset"
 	@echo "make synth        synthesis; make equiv proves the netlist against the RTL"
@@ -43,7 +44,8 @@ include tools/tools.mk
 # Four parts run side by side, with their thread counts pinned to share 15
 # cores: the bench sign-off with its coverage and mutants, the layout of 1.0
 # and of the speed grade up to placement with their checks and the early
-# sign-off, and the sources and bench of release 1.1.
+# sign-off, each followed by the phase runs of its testbench, and the sources
+# and bench of release 1.1.
 CI_THREADS := 4
 CI_BENCH_THREADS := 5
 CI_ECO_THREADS := 2
@@ -58,11 +60,13 @@ ci-base:
 	$(MAKE) synth place check-layout check-layout-bad slvt-share equiv-placed \
 	  SYNTH_THREADS=$(CI_THREADS) PNR_THREADS=$(CI_THREADS)
 	$(MAKE) ci-early
+	$(MAKE) phase-runs
 
 ci-grade:
 	$(MAKE) g1100-synth g1100-place g1100-check-layout g1100-check-layout-bad g1100-slvt-share g1100-equiv-placed \
 	  SYNTH_THREADS=$(CI_THREADS) PNR_THREADS=$(CI_THREADS)
 	$(MAKE) ci-early-1100
+	$(MAKE) eco-phase-runs
 
 # The patches of release 1.1 apply, and its testbench passes on the copy
 ci-eco:
@@ -78,8 +82,8 @@ ci-early-1100:
 # grade release 1.2, from a clean checkout, then the project's own checks of
 # the three layouts. Each check runs even when one before it fails, and the
 # target fails if any did.
-OWN_CHECKS := model-loop xcheck check-layout check-layout-bad slvt-share clocks scan-shift scan-shift-bad \
-  check-views check-views-bad sram-reads
+OWN_CHECKS := model-loop xcheck phase-runs eco-phase-runs check-layout check-layout-bad slvt-share clocks \
+  scan-shift scan-shift-bad check-views check-views-bad sram-reads
 
 # The scan netlist is written first, because a planted fault in the sign-off
 # run starts from it. SIGNOFF_FLAGS takes --record or --release. The three

@@ -6,6 +6,28 @@ reference model writes into ``tests/cases/``, and compares every output bit in
 every cycle. Directed runs for resets and the AHB-Lite slave are written in the
 testbench itself from :doc:`interface`.
 
+Clocks
+------
+
+The testbench runs clk_rd at the period of ``+period_ns`` (1.0 ns for
+releases 1.0 and 1.1, 0.909 ns for release 1.2) and HCLK at 4.002 ns, 500 ppm
+slower than the nominal 4 ns. The two clocks are asynchronous in the block, so
+the testbench lets their phase drift: against a 1.0 ns clk_rd, each HCLK
+cycle moves the HCLK edges 2 ps later within the read cycle, so the phase
+passes through every value once in 500 HCLK cycles (2.0 us). At 0.909 ns, HCLK
+is 4.403 read cycles long, so five HCLK cycles place its edges about 0.18 ns
+apart across the read cycle, and this comb slides 12 ps every five cycles.
+Every edge of both clocks is placed from time 0, so the rounding to the 1 ps
+time step does not add up over a run.
+
+``+hclk_phase_ns`` sets the time of the first HCLK edge (0.37 ns when it is
+not given). ``make phase-runs`` plays every run at both read periods and at
+HCLK start phases of 0.37, 1.11, 2.62 and 3.88 ns, prints each verdict, and
+fails if any run fails. ``make eco-phase-runs`` does the same for the
+testbench of release 1.1, which release 1.2 shares. Both are part of ``make
+signoff`` and of CI. Sign-off plays each run once, at the start phase of
+0.37 ns.
+
 Case files
 ----------
 
@@ -150,9 +172,8 @@ part, ``runpair``, writes CTRL = 0 and then CTRL with RUN = 1 in two
 back-to-back transfers, and sends a sector sync 0 to 35 clk_rd cycles after
 the transfers start. This covers every outcome of the race between the pair
 and the sync. The sweep is made with the second write at 0x7, 0x3 and 0x5, and
-once more with CTRL = 0 alone. HCLK is exactly four clk_rd periods in the
-testbench, so the sync moves in whole clk_rd cycles and the phase within a
-cycle stays fixed.
+once more with CTRL = 0 alone. The sync moves in whole clk_rd cycles, and the
+drift of HCLK moves the phase within a cycle from one trial to the next.
 
 Only set 0 is captured, once at the start of the run, so that each role entry
 shows its own stale flags in a snapshot:
@@ -239,17 +260,33 @@ skipped.
 Speed grade
 -----------
 
-Sign-off plays the same testbench on the 1,100 MHz grade (release 1.2) with
-clk_rd at 0.909 ns and HCLK at 4 ns. Ten of the twelve runs pass bit-exact.
-rdreset and fabreset fail at this clock ratio, because the testbench times
-two of its steps for the ratio of 1.0 GHz, and the testbench is locked for
-the grade. rdreset polls STATUS.ACTIVE for 0 after a frame without first
-seeing it rise, so it can push its next frame into an active one, and
-fabreset times a fabric reset against a frame that has already ended. The
-RTL simulation has no delays, and the failures follow the phase of the two
-clocks (rdreset passes at 0.93, 0.95, 0.98 and 1.0 ns and fails at 0.92 and
-0.909 ns). The two runs and the coverage, mutants and gate-level checks that
-replay them are listed in ``tb/pending`` (``runs/grade-1.rst``).
+Sign-off plays the testbench of release 1.1 on the 1,100 MHz grade (release
+1.2) with clk_rd at 0.909 ns. Before HCLK drifted, HCLK was exactly four read
+cycles at 1.0 ns, so every crossing of the block had been exercised at one
+phase of the two clocks, and the grade's ratio of 4.4 was the first other
+phase. Two runs then failed on testbench races, which were mended by waiting
+on what the ports show:
+
+==================  ======================================================  ==================================================
+check               before                                                  now
+==================  ======================================================  ==================================================
+end of a directed   Polled STATUS.ACTIVE for 0 once the frame's stream      Reads EVENTS before the frame, polls EVENTS until
+frame (rdreset,     had been sent. A frame of 8 groups at 0.909 ns is       both counts have moved by one (a compare), then
+and every run that  sent in 7.3 ns, before ACTIVE = 1 crosses, so the       polls ACTIVE for 0 and waits as before. The next
+uses run_frame)     poll could read the last frame's 0 and push the next    frame is sent only after this frame's end has
+                    frame into the active one, whose sync the block         been counted.
+                    misses as specified.
+RUN 1 refused       Read STATUS, and while it showed ACTIVE = 1, wrote      Writes RUN = 1 and reads STATUS in two back-to-back
+after a fabric      RUN = 1 and expected ERROR. The frame could end         transfers. A write followed by ACTIVE = 1 must get
+reset (fabreset)    between the read and the write, so the write was        ERROR with CTRL unchanged. The write that meets
+                    taken and the rest of the run failed.                   the frame end may get either answer, and CTRL
+                                                                            must read what it answered (RUN = 1 taken is
+                                                                            written back to 0). At least one refusal is
+                                                                            still required.
+==================  ======================================================  ==================================================
+
+No other check, compare or run changed, and each run makes at least as many
+compares as before at the sign-off phase (``runs/phases-1.rst``).
 
 Continuous integration
 ----------------------

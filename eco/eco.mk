@@ -71,6 +71,13 @@ eco-bench: $(ECO_TB_DIR)/obj/$(TB_TOP)
 	echo "eco-bench: $$failed run(s) failed, logs in $(ECO_TB_DIR)"; \
 	[ $$failed -eq 0 ]
 
+# The phase runs of make phase-runs on the patched copy, which the speed
+# grade shares
+.PHONY: eco-phase-runs
+eco-phase-runs: $(ECO_TB_DIR)/obj/$(TB_TOP)
+	python3 -B scripts/phase_runs.py --bench $< --design eco/design.json --periods $(PHASE_PERIODS) \
+	  --phases $(PHASE_STARTS) --logs $(ECO_TB_DIR)/phases --jobs $(PHASE_JOBS)
+
 # Own checks of the ECO layout and its hand-off
 ECO1_DEF := build/eco/pnr/final.def
 ECO1_HANDOFF := build/handoff-eco1

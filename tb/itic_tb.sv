@@ -39,9 +39,11 @@ module itic_tb;
   localparam int TAP_TO_OUTPUT = 5;
 
   // clocks
+  // HCLK runs 500 ppm slow of 4 ns, so that its phase against clk_rd moves
+  // through every value in a long run, as between two asynchronous clocks.
   real period_ns = 1.0;
-  real hclk_ns = 4.0;
-  real hclk_offset_ns = 0.37;
+  real hclk_ns = 4.002;
+  real hclk_phase_ns = 0.37;
 
   logic clk_rd = 1'b0;
   logic HCLK = 1'b0;
@@ -120,16 +122,35 @@ module itic_tb;
   string case_dir = "tests/cases";
 
   // generate clocks
+  // Place every edge from the start, so that rounding to the time step does
+  // not add up over the run.
   initial begin
+    longint edges;
+    real    next_ns;
     rd_cycle = 0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
-    forever #(period_ns / 2.0) clk_rd = ~clk_rd;
+    edges = 1;
+    forever begin
+      next_ns = real'(edges) * period_ns / 2.0;
+      #(next_ns - $realtime);
+      clk_rd = ~clk_rd;
+      edges++;
+    end
   end
 
   initial begin
-    #(hclk_offset_ns);
-    forever #(hclk_ns / 2.0) HCLK = ~HCLK;
+    longint edges;
+    real    next_ns;
+    if (!$value$plusargs("hclk_phase_ns=%f", hclk_phase_ns))
+      hclk_phase_ns = 0.37;
+    edges = 0;
+    forever begin
+      next_ns = hclk_phase_ns + real'(edges) * hclk_ns / 2.0;
+      #(next_ns - $realtime);
+      HCLK = ~HCLK;
+      edges++;
+    end
   end
 
   // count read-clock edges
@@ -991,11 +1012,39 @@ module itic_tb;
     repeat (cycles) @(posedge clk_rd);
   endtask
 
-  // run one frame and wait until the read domain is idle again
+  // poll EVENTS until both counts have moved by one frame from a read taken
+  // before the frame was sent
+  task automatic wait_frame_counted(input logic [31:0] counted, input int limit, input string what);
+    logic [31:0] events;
+    logic [15:0] started;
+    logic [15:0] ended;
+    int          polls;
+
+    started = counted[15:0] + 16'd1;
+    ended = counted[31:16] + 16'd1;
+    polls = 0;
+    ahb_read(A_EVENTS, events);
+    while (events[31:16] !== ended && polls < limit) begin
+      ahb_read(A_EVENTS, events);
+      polls++;
+    end
+    if (events !== {ended, started})
+      mismatch($sformatf("%s: EVENTS %08h after %0d reads, expected %08h, one frame more than before it",
+                         what, events, polls, {ended, started}));
+    else
+      compares++;
+  endtask
+
+  // Run one frame and wait until the read domain is idle again. ACTIVE is
+  // polled for 0 only once EVENTS has counted the frame's end, because a
+  // frame shorter than the crossing still reads the last frame's 0.
   task automatic run_frame(input int groups, input bit pass, input bit adapt, input string what);
     logic [31:0] status;
+    logic [31:0] counted;
+    ahb_read(A_EVENTS, counted);
     push_frame(groups, pass, adapt);
     wait_stream_drained();
+    wait_frame_counted(counted, 4000, {what, " frame end"});
     poll_status(ST_ACTIVE, 1'b0, 4000, {what, " frame end"}, status);
     settle_events();
   endtask
@@ -1287,16 +1336,35 @@ module itic_tb;
     write_after_release(A_CTRL, 32'h4, "CTRL write in the first cycle after HRESETn rose", 2);
     expect_read(A_CTRL, 32'h4, "CTRL write in the first cycle after HRESETn rose");
 
-    // refuse RUN 1 until the frame has ended
+    // Refuse RUN 1 until the frame has ended. Each write is followed by a
+    // STATUS read, since the frame can end between a read and the next write.
+    // A write followed by ACTIVE 1 must be refused; the one that meets the end
+    // may go either way, and CTRL must then hold what it answered.
     refusals = 0;
     read_status(status);
+    if (status[ST_ACTIVE] !== 1'b1)
+      mismatch("ACTIVE read 0 right after the fabric reset, while the frame was running");
     while (status[ST_ACTIVE] === 1'b1 && refusals < 2000) begin
-      expect_unchanged(A_CTRL, 32'h1, 32'h4, "RUN 1 while ACTIVE after a fabric reset");
-      refusals++;
-      read_status(status);
+      set_xfer(0, 1'b1, A_CTRL, 32'h1);
+      set_xfer(1, 1'b0, A_STATUS, 32'h0);
+      ahb_exec(2);
+      status = xf[1].rdata;
+      if (status[ST_ACTIVE] === 1'b1 || xf[0].broken || xf[0].waits != 1) begin
+        void'(write_refused(0, "RUN 1 while ACTIVE after a fabric reset"));
+        expect_read(A_CTRL, 32'h4, "RUN 1 while ACTIVE after a fabric reset, value after the refused write");
+        refusals++;
+      end else if (xf[0].error) begin
+        compares++;
+        expect_read(A_CTRL, 32'h4, "RUN 1 refused as ACTIVE fell, value after the write");
+      end else begin
+        compares++;
+        $display("itic_tb: RUN 1 taken as ACTIVE fell, written back to 0");
+        expect_read(A_CTRL, 32'h1, "RUN 1 taken as ACTIVE fell, value after the write");
+        expect_write(A_CTRL, 32'h4, "RUN 0 after RUN 1 was taken as ACTIVE fell");
+      end
     end
     if (refusals == 0)
-      mismatch("ACTIVE read 0 right after the fabric reset, while the frame was running");
+      mismatch("no RUN 1 write was refused after the fabric reset, while the frame was running");
     $display("itic_tb: RUN 1 refused %0d times until ACTIVE fell", refusals);
     settle_events();
   endtask
@@ -2384,7 +2452,7 @@ module itic_tb;
     if (!$value$plusargs("cases=%s", case_dir))
       case_dir = "tests/cases";
     #0.01;
-    $display("itic_tb: run %s, clk_rd %0.3f ns, HCLK %0.3f ns", test, period_ns, hclk_ns);
+    $display("itic_tb: run %s, clk_rd %0.3f ns, HCLK %0.4f ns from %0.3f ns", test, period_ns, hclk_ns, hclk_phase_ns);
 
     case (test)
       "ahb":           run_ahb();

@@ -64,3 +64,14 @@ sram-reads:
 	done; \
 	[ $$status -eq 0 ] && echo "sram-reads: PASS"; \
 	exit $$status
+
+# Every run at both read periods of the releases and at four HCLK start
+# phases, HCLK drifting against clk_rd in each
+PHASE_PERIODS := 1.0 0.909
+PHASE_STARTS := 0.37 1.11 2.62 3.88
+PHASE_JOBS := 4
+
+.PHONY: phase-runs
+phase-runs: $(TB_DIR)/obj/$(TB_TOP)
+	python3 -B scripts/phase_runs.py --bench $< --design design.json --periods $(PHASE_PERIODS) \
+	  --phases $(PHASE_STARTS) --logs $(TB_DIR)/phases --jobs $(PHASE_JOBS)
