@@ -202,6 +202,50 @@ the fabric's edge detectors load the synchronized levels when the fabric leaves
 reset, and a read-domain reset leaves the toggles as they are. A frame that a
 read-domain reset cuts short has its start counted and no end.
 
+ACTIVE and the two toggles cross to HCLK on separate two-flop synchronizers.
+STATUS.ACTIVE is read straight from its synchronizer, and each count steps at
+the HCLK edge after its synchronized toggle has changed. A read returns the
+registers as they stand in its address phase, so it returns a new value when
+its address phase ends at the HCLK edge given below or later. The master takes
+that value one HCLK cycle later, at the end of the data phase. Edges are
+counted from the sync edge, the clk_rd edge that takes a frame's sync group at
+``smp_in``, or from the frame end edge, the clk_rd edge at which ACTIVE falls
+in the read domain (see :doc:`spec`, Frame end). ACTIVE rises and the start
+toggle steps one clk_rd cycle after the sync edge. Times are from the clk_rd
+edge to the HCLK edge, in HCLK cycles of 4 ns.
+
+=============  ==============  ===========  =============  ===============
+new value      counted from    HCLK edge    clk_rd 1.0 ns  clk_rd 0.909 ns
+=============  ==============  ===========  =============  ===============
+ACTIVE = 1     sync edge       3rd or 4th   2.25 to 3.25   2.23 to 3.23
+started + 1    sync edge       4th or 5th   3.25 to 4.25   3.23 to 4.23
+ACTIVE = 0     frame end edge  3rd          2.0 to 3.0     2.0 to 3.0
+ended + 1      frame end edge  4th          3.0 to 4.0     3.0 to 4.0
+=============  ==============  ===========  =============  ===============
+
+In simulation each count moves one HCLK edge after ACTIVE. In silicon either
+synchronizer can take one HCLK edge more when the read-domain change falls
+within its resolution window before an HCLK edge, so a count can move with
+ACTIVE or up to two edges after it.
+
+A STATUS read made just after you push a short frame can still return
+ACTIVE = 0 from before the frame. Between two frames, ACTIVE reads 0 for only
+one or two HCLK cycles when the next sync comes at the earliest (cycle F+4 in
+:doc:`spec`), because ACTIVE is then 0 in the read domain for five clk_rd
+cycles, and a slow poll of STATUS can miss that end. To find the end of a
+frame:
+
+1. Read EVENTS before you push the frame, and note the started count.
+2. Push the frame, then poll until the started count has stepped or ACTIVE
+   has been read as 1. A sync that the read domain ignores (SYNC_MISSED)
+   never steps the count.
+3. Poll EVENTS until the ended count has stepped from its value of step 1.
+   Both counts wrap at 16 bits.
+
+If you poll STATUS for ACTIVE = 0 instead, the ended count can lag it by up to
+two HCLK edges. An EVENTS read whose address phase ends two or more HCLK edges
+after that of the STATUS read that returned 0 shows the frame as ended.
+
 Resets
 ------
 
