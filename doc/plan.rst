@@ -339,9 +339,14 @@ Speed grade
 
 The 1,100 MHz grade (4.4 GS/s) is release 1.1 bit for bit, laid out again
 for a read clock of 909 ps in the outline, pins and pin order of release
-1.0, so that its LEF equals 1.0's. No RTL or test changes for it. The period
-is set once, in ``constraints/func_1100.sdc``, and the bounds of one read
-period on ``rst_rd_n`` and on both crossings follow it. The ``HRESETn`` bound
+1.0, so that its LEF equals 1.0's. No RTL or test changes for it. The
+functional constraints of every grade are in ``constraints/func_common.sdc``,
+which takes the read period from ``read_period``. The period is set once for
+each grade, in the file that the flow and sign-off name: 1,000 ps in
+``constraints/func.sdc`` for releases 1.0 and 1.1, and 909 ps in
+``constraints/func_1100.sdc`` for the grade. Each of these sources the
+common file by its path from the project root, where every tool runs. The
+bounds of one read period on ``rst_rd_n`` and on both crossings follow it. The ``HRESETn`` bound
 stays at 1,000 ps, because that path lies in the fabric domain. The grade's
 layout settings are in ``grade/config.mk`` and its rules in
 ``grade/grade.mk``. ``make g1100-RULE`` runs any rule of release 1.0 with

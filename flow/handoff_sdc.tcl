@@ -18,10 +18,28 @@ read_sdc $constraints
 set_propagated_clock [all_clocks]
 puts "handoff sdc: $constraints on $results/6_final.odb, corners $::env(CORNERS)"
 
+# Read the text, with each project file that it sources in place of the
+# line and of the comment above it. A relative path is taken from the
+# project root, as read_sdc took it above.
+proc constraint_lines {path} {
+  set channel [open $path]
+  set lines {}
+  foreach line [split [read -nonewline $channel] "\n"] {
+    if {![regexp {^\s*source\s+([^/$\[\s]\S*)\s*$} $line -> file]} {
+      lappend lines $line
+      continue
+    }
+    while {[string match "#*" [lindex $lines end]]} {
+      set lines [lrange $lines 0 end-1]
+    }
+    lappend lines {*}[constraint_lines $file]
+  }
+  close $channel
+  return $lines
+}
+set lines [constraint_lines $constraints]
+
 # Find the budget variables and the clocks that they measure
-set channel [open $constraints]
-set lines [split [read -nonewline $channel] "\n"]
-close $channel
 set measured {}
 foreach line $lines {
   if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> name clock]} {

@@ -606,10 +606,22 @@ class Budgets:
         self.outputs = {}
         self.cased = set()
         self.bounded = set()
-        for line, command in tcl_commands(read_text(path), path):
-            self.run(command, line)
+        self.read(path)
         if not self.inputs and not self.outputs:
             raise ViewError(f"{path}: no set_input_delay or set_output_delay")
+
+    # Follow a project file that the constraints source, by its path from the
+    # project root; the sign-off helper, by an absolute path, is passed over
+    def read(self, path):
+        outer, self.path = self.path, path
+        for line, command in tcl_commands(read_text(path), path):
+            words = tcl_words(command, path, line)
+            if words[0][1] == "source" and len(words) == 2 and words[1][0] == "literal" \
+                    and not os.path.isabs(words[1][1]):
+                self.read(words[1][1])
+            else:
+                self.run(command, line)
+        self.path = outer
 
     def match(self, pattern, line):
         if pattern in self.ports:
