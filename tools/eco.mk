@@ -24,7 +24,7 @@ endef
 
 # Synthesis of the patched sources, with the script and settings of 1.0
 $(ECO_SYN_DIR)/inputs.sha: $(ECO_BUILD)/applied FORCE
-	$(call eco_digest,eco/design.json $(ECO_RTL_FILES) constraints/func.sdc tools/synth.tcl tools/synth.mk)
+	$(call eco_digest,eco/design.json $(ECO_RTL_FILES) constraints/func.sdc $(FUNC_COMMON_SDC) tools/synth.tcl tools/synth.mk)
 
 $(ECO_SYN_DIR)/itic.synth.v: $(ECO_SYN_DIR)/inputs.sha
 	@rm -rf $(ECO_SYN_DIR)/stages

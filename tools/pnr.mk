@@ -11,6 +11,8 @@ PNR_DIR := $(CURDIR)/$(LAYOUT_DIR)
 PNR_RESULTS := $(PNR_DIR)/results/asap7/itic/base
 PNR_NETLIST := build/syn/itic.synth.v
 PNR_SDC := constraints/func.sdc
+# Every grade's constraints source this file
+FUNC_COMMON_SDC := constraints/func_common.sdc
 PNR_THREADS := 8
 
 # Clock tree options of laypnr's own. The skew bound keeps the tree builder
@@ -40,7 +42,7 @@ $(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST) flow/outline.mk flow/config.mk $(FLOW
 	rm -f $(PNR_RESULTS)/1_synth.* $(PNR_RESULTS)/[2-6]_*
 	cp $< $@
 
-$(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC)
+$(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC) $(FUNC_COMMON_SDC)
 	mkdir -p $(PNR_RESULTS)
 	rm -f $(PNR_RESULTS)/1_synth.* $(PNR_RESULTS)/[2-6]_*
 	cp $< $@
@@ -109,10 +111,12 @@ handoff: gds lef lib netlist spef sdc
 	@ls -l $(HANDOFF_DIR)
 
 # The views are written from the constraints without set_driving_cell, kept
-# outside the hand-off because they source the sign-off helper
-$(PNR_DIR)/views.sdc: $(PNR_SDC)
+# outside the hand-off because they source the sign-off helper. The common
+# file goes in place of the line that sources it, so that its driving cells
+# are taken out too.
+$(PNR_DIR)/views.sdc: $(PNR_SDC) $(FUNC_COMMON_SDC)
 	mkdir -p $(PNR_DIR)
-	sed '/set_driving_cell/d' $< > $@
+	sed -e '\|^source $(FUNC_COMMON_SDC)$$|{r $(FUNC_COMMON_SDC)' -e 'd;}' $< | sed '/set_driving_cell/d' > $@
 
 gds: $(HANDOFF_GDS)
 	mkdir -p $(HANDOFF_DIR)
@@ -148,10 +152,10 @@ sdc: $(HANDOFF_DIR)/itic_func.sdc $(HANDOFF_DIR)/itic_shift.sdc
 # serve, because it holds the functional mode alone, with the pins picked at
 # the clock tree stage.
 VIEW_RESULTS ?= $(PNR_FINAL)
-$(HANDOFF_DIR)/itic_func.sdc: $(PNR_SDC)
+$(HANDOFF_DIR)/itic_func.sdc: $(PNR_SDC) $(FUNC_COMMON_SDC)
 $(HANDOFF_DIR)/itic_shift.sdc: constraints/shift.sdc
 $(HANDOFF_DIR)/itic_%.sdc: flow/handoff_sdc.tcl $(HANDOFF_DEF)
-	VIEW_RESULTS=$(abspath $(VIEW_RESULTS)) VIEW_SDC=$(abspath $(filter %.sdc,$^)) HANDOFF_SDC=$(abspath $@) $(PNR_FLOW) $(HANDOFF_FLOW_ARGS) \
+	VIEW_RESULTS=$(abspath $(VIEW_RESULTS)) VIEW_SDC=$(abspath $(firstword $(filter %.sdc,$^))) HANDOFF_SDC=$(abspath $@) $(PNR_FLOW) $(HANDOFF_FLOW_ARGS) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$*
 
 pnr-clean:

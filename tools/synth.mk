@@ -29,7 +29,7 @@ synth_env = SYNTH_OUT=$(1) SYNTH_NTAPS="$(2)" SYNTH_THREADS=$(SYNTH_THREADS) SYN
 # Full design at the RTL's NTAPS
 synth: $(SYNTH_DIR)/itic.synth.v $(SYNTH_DIR)/itic.synth.sdc
 
-$(SYNTH_DIR)/itic.synth.v: $(RTL_FILES) design.json $(SYNTH_SDC) tools/synth.tcl tools/synth.mk
+$(SYNTH_DIR)/itic.synth.v: $(RTL_FILES) design.json $(SYNTH_SDC) $(FUNC_COMMON_SDC) tools/synth.tcl tools/synth.mk
 	@mkdir -p $(SYNTH_DIR)
 	@rm -rf $(SYNTH_DIR)/stages
 	@echo "synth: gatesyn, log in $(SYNTH_DIR)/synth.log"
