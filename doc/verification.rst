@@ -167,7 +167,7 @@ bypass, read        With ``test_mode`` = 1, read resets of 1 to 3 cycles drop
 RUN pairs against a sync
 ------------------------
 
-The ``handshake`` run has two parts, which start from both resets. Its first
+The ``handshake`` run has three parts, which start from both resets. Its first
 part, ``runpair``, writes CTRL = 0 and then CTRL with RUN = 1 in two
 back-to-back transfers, and sends a sector sync 0 to 35 clk_rd cycles after
 the transfers start. This covers every outcome of the race between the pair
@@ -256,6 +256,44 @@ take 71 cycles more, the synchronized ACTIVE follows within two HCLK cycles
 (8 ns), and one poll takes 8 ns, which comes to about 90 ns. A frame that is
 still active 2 us after the write fails the run, and the rest of the run is
 skipped.
+
+Copy after a drop
+-----------------
+
+The third part of ``handshake``, ``recopy``, times the configuration copy that
+a RUN pair forces at a frame end. A frame that started on the old copy drops
+it at its end, and the arm at that end starts the prefetch of the next entry,
+which the new copy waits for. A set of 16 groups is one word and is fetched in
+one read, since reads never pass the last captured word, so the copy and the
+earliest frame after it must come sooner than for a set of 17 groups.
+
+Set 0 is captured with FRAME_LEN 16 and set 1 with FRAME_LEN 17, and every
+later frame has 17 groups. Entries 0 and 1 read the empty set 2 on the upper
+and the lower side, so the stale flags of a snapshot name the last frame.
+Entry 2 enables one side on set 0 or set 1 and is only armed, at the end of
+the pair frame on entry 1.
+
+Each trial arms entry 1 with CTRL = 0x3 and a frame, writes CTRL = 0 and
+CTRL = 0x3 against a sync as in ``runpair``, and sends a second sync a number
+of cycles after the pair frame's last group. EVENTS and a snapshot give the
+outcome:
+
+=============================  =========================================  ==========================
+frames started, last entry     outcome                                    next trial
+=============================  =========================================  ==========================
+(RUN = 1 refused)              no new copy                                first sync one cycle later
+2, entry 0                     pair frame on the old copy, second sync    gap one cycle shorter
+                               started a frame (SYNC_MISSED 0)
+1, entry 1                     pair frame on the old copy, second sync    gap one cycle longer
+                               ignored (SYNC_MISSED 1)
+1, entry 0 or 2, entry 1       pair frame missed or on the new copy       first sync one cycle earlier
+=============================  =========================================  ==========================
+
+The trials find the shortest gap at which the second sync starts a frame,
+for each side on each set. The run fails unless the gap for one word is
+shorter than that for two words on both sides. The RTL gives 80 and 81
+cycles. With the window's prefetch flag stuck at 1, the side reads word 1 of
+the one-word set too, and both gaps are 81.
 
 Speed grade
 -----------

@@ -18,8 +18,8 @@ diff -ru a/model/closed_loop.py b/model/closed_loop.py
      def poll_active(self):
          """Let the frame end and the next one arm, as the testbench's ACTIVE poll does."""
 diff -ru a/model/gen_cases.py b/model/gen_cases.py
---- a/model/gen_cases.py	2026-12-22 00:54:10.160511048 +0000
-+++ b/model/gen_cases.py	2026-12-22 00:54:10.174187034 +0000
+--- a/model/gen_cases.py	2026-12-22 22:50:34.633810358 +0000
++++ b/model/gen_cases.py	2026-12-22 22:50:52.838570108 +0000
 @@ -2,16 +2,17 @@
  # Case-file generator
  
@@ -34,14 +34,14 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
 +from itic_model import (Block, replay, make_role, make_gains, sat, ADDR_CTRL,
                          ADDR_FRAME_LEN, ADDR_LAGS, ADDR_GAINS, ADDR_ROLE_LEN, ADDR_ROLE,
 -                        ADDR_EVENTS, RESET_KP, RESET_KI, RESET_KC)
-+                        ADDR_EVENTS, ADDR_SAT_COUNT, RESET_KP, RESET_KI, RESET_KC)
++                        ADDR_EVENTS, ADDR_SAT_COUNT, RESET_MU, RESET_KP, RESET_KI, RESET_KC)
  from closed_loop import Session
 -from channel import TrackSignal
 +from channel import TrackSignal, quantize
  
  DRIFT_UP = 0.001
  DRIFT_LO = -0.001
-@@ -19,8 +20,16 @@
+@@ -19,8 +20,24 @@
  RUN = 1
  ROLE_RESTART = 2
  TAP_CLEAR = 4
@@ -55,10 +55,18 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
 +SATURATE_ABORT_GROUP = 300
 +SATURATE_RESET_GROUP = 200
 +
++# GAINS has no output gain, so its loop fields are used to make the output
++# saturate at the usual signal level. With the proportional and frequency
++# shifts at 0 and the centring term nearly off, the tracker runs away and the
++# taps leave the crosstalk that they had learnt.
++SATURATE_LOOP_GAINS = make_gains(0, 0, 0, 15)
++SATURATE_GAINS_LEN = 1024
++SATURATE_GAINS_FRAMES = 4
++
  
  class CaseBuilder:
      """A session plus the tracks captured so far, so that each frame's signal carries the
-@@ -35,6 +44,7 @@
+@@ -35,6 +52,7 @@
          self.captured = [None, None, None]
          self.drift = (DRIFT_UP, DRIFT_LO)
          self.noise = NOISE
@@ -66,7 +74,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
          self.port_cycle_hook = None
  
      def lags(self, err_lag, dec_lag):
-@@ -65,19 +75,31 @@
+@@ -65,19 +83,31 @@
          for _ in range(extra):
              self.session.step(None)
  
@@ -104,7 +112,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
          cycle = 0
          n = 0
          while n < groups:
-@@ -108,6 +130,14 @@
+@@ -108,6 +138,14 @@
          return path
  
  
@@ -119,7 +127,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
  def start(builder, frame_len, err_lag=12, dec_lag=20, gains=None, roles=None):
      session = builder.session
      session.comment("configuration")
-@@ -449,6 +479,161 @@
+@@ -449,6 +487,237 @@
      return [builder]
  
  
@@ -278,14 +286,91 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
 +    return [builder]
 +
 +
++def gains_frames(builder, gains, label):
++    """A RUN cycle to new gains, then frames back to back; the count of each frame."""
++    session = builder.session
++    session.comment(f"RUN cycle with GAINS {gains:08x}")
++    session.write(ADDR_CTRL, 0)
++    session.write(ADDR_GAINS, gains)
++    session.write(ADDR_CTRL, RUN)
++    session.wait(20)
++    counts = []
++    for index in range(SATURATE_GAINS_FRAMES):
++        session.comment(f"frame {index + 4}")
++        builder.frame()
++        if index < SATURATE_GAINS_FRAMES - 1:
++            builder.wait_armed()
++        else:
++            end_with_snapshot(builder)
++        counts.append(builder.block.sat_count)
++        report_saturation(builder, f"frame {index + 4}, {label}")
++    return counts
++
++
++def case_saturate_gains(args):
++    builder = CaseBuilder("saturate_gains", args.seed, args.ntaps)
++    session = builder.session
++    tally = SaturationTally(builder.block)
++    session.cycle_hook = tally
++    start(builder, SATURATE_GAINS_LEN)
++
++    # capture, upper side, then both sides at the reset gains
++    for index in range(3):
++        session.comment(f"frame {index + 1}")
++        builder.frame()
++        if index < 2:
++            builder.wait_armed()
++            report_saturation(builder, f"frame {index + 1}")
++    end_with_snapshot(builder)
++    report_saturation(builder, "frame 3")
++
++    # play the same frames at the reset gains on a copy, which must not saturate
++    reference = copy.deepcopy(builder)
++    reference.session.cycle_hook = None
++    reference.session.record = False
++    kept = gains_frames(reference, make_gains(RESET_MU, RESET_KP, RESET_KI, RESET_KC), "reset gains")
++    counts = gains_frames(builder, SATURATE_LOOP_GAINS, "loop gains")
++
++    # The count of the last frame must hold through the RUN cycle and the
++    # configuration copy, up to the next frame start.
++    last = builder.block.sat_count
++    session.comment("RUN cycle back to the reset gains")
++    session.write(ADDR_CTRL, 0)
++    session.write(ADDR_GAINS, make_gains(RESET_MU, RESET_KP, RESET_KI, RESET_KC))
++    session.write(ADDR_CTRL, RUN)
++    session.wait(20)
++    if builder.block.copy is None:
++        raise RuntimeError("saturate_gains: no configuration copy after the RUN cycle")
++    session.comment("snapshot after the copy, before the next frame")
++    session.snapshot()
++    held = builder.block.regs.snapshot[ADDR_SAT_COUNT]
++    report_saturation(builder, "after the copy")
++    session.comment("frame 8")
++    builder.frame()
++    end_with_snapshot(builder)
++    report_saturation(builder, "frame 8")
++    session.cycle_hook = None
++
++    print("  output samples of the frames: " + ", ".join(f"{count} {kind}" for kind, count in tally.counts.items()))
++    print(f"  the same frames at the reset gains: {kept}")
++    if any(kept) or 0 in counts:
++        raise RuntimeError(f"saturate_gains: counts {counts} at the loop gains and {kept} at the reset gains")
++    if tally.counts["above 127"] == 0 or tally.counts["below -128"] == 0:
++        raise RuntimeError("saturate_gains: the loop gains did not saturate in both directions")
++    if held != last:
++        raise RuntimeError(f"saturate_gains: the snapshot after the copy reads {held}, the last frame counted {last}")
++    return [builder]
++
++
  CASES = {
      "workload": case_workload,
      "gaps": case_gaps,
-@@ -459,6 +644,7 @@
+@@ -459,6 +728,8 @@
      "histmax": case_histmax,
      "rdreset": case_rdreset,
      "reconfig": case_reconfig,
 +    "saturate": case_saturate,
++    "saturate_gains": case_saturate_gains,
  }
  SEEDS = {name: index + 1 for index, name in enumerate(CASES)}
  

@@ -1,5 +1,5 @@
---- a/tb/itic_tb.sv	2026-12-22 00:54:10.163806009 +0000
-+++ b/tb/itic_tb.sv	2026-12-22 00:54:10.177610296 +0000
+--- a/tb/itic_tb.sv	2026-12-22 23:48:40.034511829 +0000
++++ b/tb/itic_tb.sv	2026-12-22 23:48:45.457058174 +0000
 @@ -24,6 +24,7 @@
    localparam logic [11:0] A_LO_OFFSET = 12'h1C0;
    localparam logic [11:0] A_LO_FREQ   = 12'h1C4;
@@ -8,7 +8,7 @@
  
    localparam logic [31:0] ID_VALUE = 32'h4954_4943;
  
-@@ -117,7 +118,9 @@
+@@ -119,7 +120,9 @@
    int    rd_cycle;
    real   watchdog_ns = 200000.0;
    bit    verbose = 1'b0;
@@ -18,8 +18,27 @@
 +  string case_dir = "build/eco/src/tests/cases";
  
    // generate clocks
-   initial begin
-@@ -1039,13 +1042,13 @@
+   // Place every edge from the start, so that rounding to the time step does
+@@ -456,6 +459,7 @@
+   int   directed_since = 0;
+   logic [2:0] recent_reset = '0;
+   bit   hold_decisions = 1'b0;
++  bit   steady_adapt = 1'b0;
+   real  pass_after_ns = 1.0e30;
+   int   groups_driven = 0;
+   real  sync_ns = 0.0;
+@@ -523,6 +527,10 @@
+           c.ev = 1'b1;
+           c.err = $urandom;
+         end
++        if (steady_adapt) begin
++          c.dec = 4'hF;
++          c.err = 32'h7F7F_7F7F;
++        end
+       end
+ 
+       // drive the ports
+@@ -1088,13 +1096,13 @@
        expect_read(A_UP_TAP0 + 12'(4 * j), 32'h0, "UP_TAP before a snapshot");
        expect_read(A_LO_TAP0 + 12'(4 * j), 32'h0, "LO_TAP before a snapshot");
      end
@@ -35,7 +54,7 @@
      foreach (addresses[k])
        expect_read(addresses[k], 32'h0, "unmapped read");
  
-@@ -1092,13 +1095,13 @@
+@@ -1141,13 +1149,13 @@
  
      // refuse unmapped and read-only addresses
      $display("itic_tb: ahb refusals by address and size");
@@ -51,7 +70,7 @@
      foreach (addresses[k])
        expect_unchanged(addresses[k], 32'h1234_5678, 32'h0, "snapshot word write");
  
-@@ -1195,6 +1198,7 @@
+@@ -1244,6 +1252,7 @@
      expect_read(A_UP_TAP0 + 12'h18, 32'h0, "UP_TAP6 with no adaptation");
      expect_read(A_UP_OFFSET, 32'h0, "UP_OFFSET with no adaptation");
      expect_read(A_LO_FREQ, 32'h0, "LO_FREQ with no adaptation");
@@ -59,7 +78,7 @@
  
      // refuse a second request and read zeros while one is open
      set_xfer(0, 1'b1, A_SNAP, 32'h1);
-@@ -1317,6 +1321,7 @@
+@@ -1385,6 +1394,7 @@
      skip_register_reads = 1'b1;
      write_after_release(A_CTRL, 32'h4, "CTRL write in the first cycle after HRESETn rose", 2);
      expect_read(A_CTRL, 32'h4, "CTRL write in the first cycle after HRESETn rose");
@@ -67,7 +86,7 @@
      for (int i = 0; i < 4; i++) begin
        read_status(status);
        if (status[ST_ACTIVE] !== 1'b1) begin
-@@ -1358,6 +1363,8 @@
+@@ -1426,6 +1436,8 @@
        case_mode = 1'b0;
      end
  
@@ -76,7 +95,7 @@
      watchdog_ns = $realtime + 300000.0;
      bring_up(1'b1);
      start_directed();
-@@ -1572,18 +1579,19 @@
+@@ -1640,18 +1652,19 @@
      expect_events(expected_started, expected_ended, {what, " EVENTS before the reset"});
    endtask
  
@@ -99,7 +118,7 @@
      int          invalid_count;
      int          valid_count;
      int          complete_count;
-@@ -1702,11 +1710,12 @@
+@@ -1770,11 +1783,12 @@
                  mismatch($sformatf("%s: SNAP_INVALID and SNAP_VALID both set, STATUS %08h", what, status));
                expect_read(A_UP_TAP0, 32'h0, {what, " UP_TAP0 of an invalid snapshot"});
                expect_read(A_UP_STATE, 32'h0, {what, " UP_STATE of an invalid snapshot"});
@@ -113,7 +132,7 @@
                  if (observed[j] !== reference[j])
                    same = 1'b0;
                if (!same)
-@@ -2335,6 +2344,250 @@
+@@ -2403,6 +2417,382 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -204,7 +223,7 @@
 +    run_frame(SWEEP_LEN, 1'b0, 1'b1, {what, ": previous frame"});
 +    snapshot_valid({what, ": reference"});
 +    read_frame_words(previous);
-+    for (int attempt = 1; attempt < 4 && (previous.sat == 0 || previous.up_state[15:0] == 0); attempt++) begin
++    for (int attempt = 1; attempt < 8 && (previous.sat == 0 || previous.up_state[15:0] == 0); attempt++) begin
 +      run_frame(SWEEP_LEN, 1'b1, 1'b0, {what, ": frame without a side"});
 +      run_frame(SWEEP_LEN, 1'b0, 1'b1, {what, ": previous frame again"});
 +      snapshot_valid({what, ": reference again"});
@@ -361,19 +380,151 @@
 +  endtask
 +
 +  // ------------------------------------------------------------------
-   // run xcheck: no unknown control output after reset
++  // run edges, saturation count where ABORT meets a clipping frame
++
++  localparam int CLIP_LEN = 256;
++  localparam int CLIP_LEAD = 40;
++  localparam int CLIP_TRIALS = 4;
++  localparam logic [31:0] CLIP_OUT = 32'h8080_8080;
++
++  int clip_taken = 0;
++  int clip_passed = 0;
++  bit clip_watching = 1'b0;
++
++  // push one frame of random lanes in -127 to 127, so that only a group the
++  // frame took can leave the output stage as -128 in every lane
++  task automatic push_clip_frame(input int groups);
++    logic [31:0] samples [$];
++    logic [31:0] lanes;
++    for (int i = 0; i < groups; i++) begin
++      for (int lane = 0; lane < 4; lane++)
++        lanes[8 * lane +: 8] = 8'(int'($urandom_range(254)) - 127);
++      samples.push_back(lanes);
++    end
++    push_samples(samples);
++  endtask
++
++  // Sort the frame's outputs into the groups it took, which the saturated
++  // taps drive to -128 in all four lanes, and the groups that passed with
++  // both estimates 0 after the abort. Sample at the falling edge, half a
++  // cycle after smp_out changes.
++  task automatic watch_clip_frame(input int groups, input string what);
++    int back;
++    int waited;
++    bit ordered;
++
++    clip_taken = 0;
++    clip_passed = 0;
++    ordered = 1'b1;
++    waited = 0;
++    while (clip_taken + clip_passed < groups && waited < groups + 4 * CLIP_LEN) begin
++      @(negedge clk_rd);
++      waited++;
++      if (smp_out_valid !== 1'b1)
++        continue;
++      back = (rd_cycle - LATENCY) & 63;
++      if (smp_out_data === CLIP_OUT && clip_passed == 0) begin
++        clip_taken++;
++        compares++;
++      end else if (smp_out_data === hist_smp[back]) begin
++        clip_passed++;
++        compares++;
++      end else begin
++        if (ordered)
++          mismatch($sformatf("%s: output %0d is %08h for input %08h, neither all lanes saturated in the frame nor passed after it",
++                             what, clip_taken + clip_passed, smp_out_data, hist_smp[back]));
++        ordered = 1'b0;
++        clip_passed++;
++      end
++    end
++    if (clip_taken + clip_passed < groups)
++      mismatch($sformatf("%s: %0d of %0d groups came out at smp_out", what, clip_taken + clip_passed, groups));
++    clip_watching = 1'b0;
++  endtask
++
++  // Each group the frame took saturates all four samples, so the count is
++  // four times the groups seen saturated at smp_out. A group driven before
++  // the ABORT write began is always taken, and the rest must pass.
++  task automatic abort_clip_trial(input int lead, output bit fell);
++    logic [31:0] count;
++    int          start;
++    int          driven;
++    string       what;
++
++    what = $sformatf("abort count, ABORT after group %0d", lead);
++    start = groups_driven;
++    clip_watching = 1'b1;
++    fork
++      push_clip_frame(CLIP_LEN);
++      watch_clip_frame(CLIP_LEN, what);
++    join_none
++    wait_groups(start + lead);
++    driven = groups_driven - start;
++    abort_frame(what, 1'b0, fell);
++    wait_stream_drained();
++    pass_after_ns = 1.0e30;
++    while (clip_watching)
++      @(posedge clk_rd);
++    if (!fell)
++      return;
++    settle_events();
++
++    // check where the frame was cut
++    if (clip_taken < driven || clip_taken >= CLIP_LEN)
++      mismatch($sformatf("%s: the frame took %0d groups, expected at least the %0d driven before the write and fewer than %0d",
++                         what, clip_taken, driven, CLIP_LEN));
++    else
++      compares++;
++
++    // compare the count of the groups taken
++    snapshot_valid({what, ": after the frame"});
++    ahb_read(A_SAT_COUNT, count);
++    if (count !== 32'(4 * clip_taken))
++      mismatch($sformatf("%s: SAT_COUNT %0d, expected %0d for the %0d groups the frame took",
++                         what, count, 4 * clip_taken, clip_taken));
++    else
++      compares++;
++    $display("itic_tb: %s: %0d groups driven before the write, %0d taken, %0d passed, SAT_COUNT %0d",
++             what, driven, clip_taken, clip_passed, count);
++    expect_write(A_CTRL, 32'h1, {what, ": RUN 1 after the abort"});
++    rd_wait(32);
++  endtask
++
++  // Decisions held at 1 and steady positive errors drive every upper tap to
++  // its maximum, so that each estimate exceeds every sample by far.
++  task automatic abort_count();
++    bit fell;
++
++    watchdog_ns = $realtime + 300000.0;
++    $display("itic_tb: saturation count where ABORT meets a clipping frame, %0d trials", CLIP_TRIALS);
++    bring_up(1'b1);
++    start_directed();
++    steady_adapt = 1'b1;
++    adapt_upper(CLIP_LEN, 32'h0F0F_0F00, "abort count");
++    steady_adapt = 1'b0;
++    rd_wait(32);
++    for (int trial = 0; trial < CLIP_TRIALS; trial++) begin
++      abort_clip_trial(CLIP_LEAD + 37 * trial, fell);
++      if (!fell)
++        break;
++    end
++    expect_write(A_CTRL, 32'h0, "abort count: RUN 0 at the end");
++  endtask
++
++  // ------------------------------------------------------------------
+   // run recopy: the copy taken again at a frame end waits for the prefetch
  
-   task automatic run_xcheck();
-@@ -2382,7 +2635,7 @@
+   localparam int SHORT_SET_LEN = 16;
+@@ -2641,7 +3031,7 @@
      test = name;
      verbose = $test$plusargs("verbose");
      if (!$value$plusargs("cases=%s", case_dir))
 -      case_dir = "tests/cases";
 +      case_dir = "build/eco/src/tests/cases";
      #0.01;
-     $display("itic_tb: run %s, clk_rd %0.3f ns, HCLK %0.3f ns", test, period_ns, hclk_ns);
+     $display("itic_tb: run %s, clk_rd %0.3f ns, HCLK %0.4f ns from %0.3f ns", test, period_ns, hclk_ns, hclk_phase_ns);
  
-@@ -2399,8 +2652,17 @@
+@@ -2659,8 +3049,20 @@
          play_case("rdreset");
          case_mode = 1'b0;
          run_rdreset_sweep();
@@ -384,8 +535,11 @@
 +        play_case("edges");
 +        bring_up(1'b1);
 +        play_case("saturate");
++        bring_up(1'b1);
++        play_case("saturate_gains");
 +        case_mode = 1'b0;
 +        run_snapshot_sweep();
++        abort_count();
        end
 -      "workload", "gaps", "edges", "impulse", "runcycle", "roles", "histmax", "reconfig": begin
 +      "workload", "gaps", "impulse", "runcycle", "roles", "histmax", "reconfig": begin

@@ -359,3 +359,15 @@ max = 1450
 [[fault]]
 patch = "tests/faults/sat_increment_dropped.patch"
 fails = "bench:run/test=edges"
+
+# Planted fault: the count leaves out the group in the input register when
+# ABORT is first seen, so the abort count part of the edges run must fail
+[[fault]]
+patch = "tests/faults/sat_abort_group_dropped.patch"
+fails = "bench:run/test=edges"
+
+# Planted fault: the count also clears at the configuration copy, so the
+# snapshot after the RUN cycle of case saturate_gains must fail
+[[fault]]
+patch = "tests/faults/sat_cleared_at_copy.patch"
+fails = "bench:run/test=edges"

@@ -2403,6 +2403,197 @@ module itic_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // run recopy: the copy taken again at a frame end waits for the prefetch
+
+  localparam int SHORT_SET_LEN = 16;
+  localparam int LONG_SET_LEN = 17;
+  localparam int RECOPY_TRIES = 16;
+
+  int recopy_lead = 8;
+
+  // Wait for the end of a frame whose groups have all been sent. The frame
+  // ends 71 cycles after its last group, which ACTIVE and EVENTS then follow.
+  task automatic recopy_settle(input string what);
+    logic [31:0] status;
+    wait_stream_drained();
+    rd_wait(80);
+    poll_status(ST_ACTIVE, 1'b0, 400, what, status);
+    settle_events();
+  endtask
+
+  // One trial of the RUN pair against a sync, as in runpair, then a second
+  // sync gap cycles after the last group of the pair frame. Only a pair frame
+  // on the old copy drops the copy at its end and takes it again, so the other
+  // outcomes of the race move the lead and give outcome -1. Otherwise the
+  // outcome is 1 when the second sync started a frame and 0 when it did not.
+  task automatic recopy_trial(input logic [31:0] entry, input int gap, input string what,
+                              output int outcome);
+    logic [31:0] earlier;
+    logic [31:0] later;
+    logic [31:0] taps [16];
+    logic [31:0] up_state;
+    logic [31:0] lo_state;
+    int          started;
+    string       where;
+
+    outcome = -1;
+    where = $sformatf("%s, gap %0d, lead %0d", what, gap, recopy_lead);
+
+    // arm entry 1, whose frame end arms entry 2 and its prefetch
+    expect_write(A_CTRL, 32'h0, {where, ": RUN 0 before the trial"});
+    rd_wait(16);
+    expect_write(A_ROLE0 + 12'h8, entry, {where, ": ROLE2"});
+    expect_write(A_CTRL, 32'h3, {where, ": RUN 1 with ROLE_RESTART"});
+    rd_wait(32);
+    push_frame(LONG_SET_LEN, 1'b1, 1'b0);
+    recopy_settle({where, ": frame on entry 0"});
+    ahb_read(A_EVENTS, earlier);
+
+    // write the pair against the first sync and queue the second
+    @(negedge HCLK);
+    fork
+      begin
+        push_idle(recopy_lead);
+        push_frame(LONG_SET_LEN, 1'b1, 1'b0);
+        push_idle(gap - 1);
+        push_frame(LONG_SET_LEN, 1'b1, 1'b0);
+      end
+    join_none
+    set_xfer(0, 1'b1, A_CTRL, 32'h0);
+    set_xfer(1, 1'b1, A_CTRL, 32'h3);
+    ahb_exec(2);
+    void'(write_ok(0, {where, ": RUN 0 of the pair"}));
+    if (xf[1].broken || xf[1].waits != 1)
+      mismatch($sformatf("%s: RUN 1 of the pair gave %s", where, response_text(1)));
+
+    recopy_settle({where, ": end of the trial"});
+    if (xf[1].error) begin
+      $display("itic_tb: recopy %s: RUN 1 refused, sync moved later", where);
+      recopy_lead++;
+      return;
+    end
+
+    // tell the outcome from the frame count and the last frame's entry
+    ahb_read(A_EVENTS, later);
+    started = int'(16'(later[15:0] - earlier[15:0]));
+    if (later[31:16] !== later[15:0])
+      mismatch($sformatf("%s: EVENTS %08h, expected every frame started to have ended", where, later));
+    take_snapshot(where, taps, up_state, lo_state);
+    case ({started[1:0], up_state[17], lo_state[17]})
+      4'b10_10: outcome = 1;
+      4'b01_01: outcome = 0;
+      4'b01_10, 4'b10_01: begin
+        $display("itic_tb: recopy %s: the pair frame did not run on the old copy, sync moved earlier", where);
+        recopy_lead--;
+        return;
+      end
+      default: begin
+        mismatch($sformatf("%s: %0d frames started, UP_STATE %08h LO_STATE %08h, expected 1 or 2 frames on entry 0 or 1",
+                           where, started, up_state, lo_state));
+        return;
+      end
+    endcase
+    if (up_state[18] !== !outcome)
+      mismatch($sformatf("%s: UP_STATE %08h, expected SYNC_MISSED %b", where, up_state, !outcome));
+    else
+      compares++;
+    if (outcome == 1)
+      $display("itic_tb: recopy %s: second sync started a frame", where);
+    else
+      $display("itic_tb: recopy %s: second sync ignored", where);
+  endtask
+
+  // find the first gap at which the second sync starts a frame
+  task automatic recopy_earliest(input string what, input logic [31:0] entry, input int start,
+                                 output int earliest);
+    int gap;
+    int outcome;
+    int started_at;
+    int ignored_at;
+
+    gap = start;
+    started_at = -1;
+    ignored_at = -1;
+    earliest = -1;
+    for (int tries = 0; tries < RECOPY_TRIES && earliest < 0; tries++) begin
+      recopy_trial(entry, gap, what, outcome);
+      if (outcome == 1 && (started_at < 0 || gap < started_at))
+        started_at = gap;
+      if (outcome == 0 && gap > ignored_at)
+        ignored_at = gap;
+      if (started_at >= 0 && ignored_at >= started_at) begin
+        mismatch($sformatf("recopy %s: a sync %0d cycles after the last group was ignored, one %0d cycles after started a frame",
+                           what, ignored_at, started_at));
+        return;
+      end
+      if (started_at >= 0 && ignored_at == started_at - 1)
+        earliest = started_at;
+      else if (outcome == 1)
+        gap--;
+      else if (outcome == 0)
+        gap++;
+    end
+    if (earliest < 0)
+      problem($sformatf("recopy %s: no earliest sync found in %0d trials", what, RECOPY_TRIES));
+    else
+      $display("itic_tb: recopy %s: earliest sync %0d cycles after the pair frame's last group", what, earliest);
+  endtask
+
+  task automatic run_recopy();
+    int up_long;
+    int up_short;
+    int lo_long;
+    int lo_short;
+
+    watchdog_ns = $realtime + 1000000.0;
+    bring_up(1'b1);
+    start_directed();
+
+    // capture one word into set 0 and two words into set 1
+    expect_write(A_FRAME_LEN, 32'(SHORT_SET_LEN), "FRAME_LEN for set 0");
+    expect_write(A_ROLE_LEN, 32'd1, "ROLE_LEN for the captures");
+    expect_write(A_ROLE0, role_word(0, 0, 0, 0, 0, 1), "ROLE0 for set 0");
+    expect_write(A_CTRL, 32'h1, "RUN 1 for set 0");
+    rd_wait(32);
+    push_frame(SHORT_SET_LEN, 1'b1, 1'b0);
+    recopy_settle("capture of set 0");
+    expect_write(A_CTRL, 32'h0, "RUN 0 after set 0");
+    rd_wait(16);
+    expect_write(A_FRAME_LEN, 32'(LONG_SET_LEN), "FRAME_LEN for set 1");
+    expect_write(A_ROLE0, role_word(0, 0, 1, 0, 0, 1), "ROLE0 for set 1");
+    expect_write(A_CTRL, 32'h1, "RUN 1 for set 1");
+    rd_wait(32);
+    push_frame(LONG_SET_LEN, 1'b1, 1'b0);
+    recopy_settle("capture of set 1");
+    expect_write(A_CTRL, 32'h0, "RUN 0 after set 1");
+    rd_wait(16);
+
+    // Entries 0 and 1 read the empty set 2, so their stale flags name the
+    // last frame. Entry 2 is armed only, for its prefetch.
+    expect_write(A_ROLE0, role_word(2, 0, 0, 1, 0, 0), "ROLE0");
+    expect_write(A_ROLE0 + 12'h4, role_word(0, 2, 0, 0, 1, 0), "ROLE1");
+    expect_write(A_ROLE_LEN, 32'd3, "ROLE_LEN");
+
+    // A set of one word is fetched in one read, so the copy after the drop
+    // and the earliest frame after it come sooner than for two words.
+    recopy_earliest("upper side on two words", role_word(1, 0, 0, 1, 0, 0), 79, up_long);
+    recopy_earliest("upper side on one word", role_word(0, 0, 0, 1, 0, 0), up_long, up_short);
+    recopy_earliest("lower side on two words", role_word(0, 1, 0, 0, 1, 0), up_long, lo_long);
+    recopy_earliest("lower side on one word", role_word(0, 0, 0, 0, 1, 0), lo_long, lo_short);
+    if (up_long >= 0 && up_short >= 0 && up_short >= up_long)
+      mismatch($sformatf("recopy: earliest sync %0d cycles after the frame with the upper side on one word, %0d on two, expected sooner",
+                         up_short, up_long));
+    else
+      compares++;
+    if (lo_long >= 0 && lo_short >= 0 && lo_short >= lo_long)
+      mismatch($sformatf("recopy: earliest sync %0d cycles after the frame with the lower side on one word, %0d on two, expected sooner",
+                         lo_short, lo_long));
+    else
+      compares++;
+    expect_write(A_CTRL, 32'h0, "RUN 0 at the end");
+  endtask
+
+  // ------------------------------------------------------------------
   // run xcheck: no unknown control output after reset
 
   task automatic run_xcheck();
@@ -2461,6 +2652,7 @@ module itic_tb;
       "handshake": begin
         run_runpair();
         run_abort();
+        run_recopy();
       end
       "rdreset": begin
         bring_up(1'b1);
