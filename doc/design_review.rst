@@ -8,6 +8,8 @@ were found later by reading the plan again, and four weaknesses (W1 to W4)
 were found in the finished design. The change that fixes W1 and W2 was
 reviewed in the same way before its RTL was written, which found H1 to H5,
 and so was the saturation count of release 1.1, which found S1 to S3. The
+testbench change that lets HCLK drift was read before its first sign-off run,
+which found T1 to T7 (section Testbench clocks). The
 table keeps each fault with its
 failing case, its severity, the fix as the design now has it (or the reason
 for none) and the run that covers it. The testbench runs are named in
@@ -299,12 +301,15 @@ model-loop`` at NTAPS 14, which applies the bounds of the loop figures in
        sets every A[p] to 0, so they reach no output that the testbench
        compares.
      - low
-     - No design change. No port or register shows the extra reads, and
-       sign-off's testbench may not look inside the design, so ``make
-       sram-reads`` plays every run with a check bound to each SRAM that fails
-       a read past the last word captured into its set (spec, Frame end).
-       Sign-off's mutants check still counts the mutant as a survivor.
-     - ``make sram-reads``; fault ``prefetch_stuck``
+     - No design change. ``make sram-reads`` plays every run with a check
+       bound to each SRAM that fails a read past the last word captured into
+       its set (spec, Frame end). The extra read also shows at the ports in
+       one case: after a frame that drops its copy, the new copy waits for
+       the prefetch of the armed entry, so with a side on a set of one word
+       the copy, and the earliest sync that starts the next frame, come one
+       cycle later (80 cycles after the last group become 81).
+     - handshake (recopy part), which fails on the planted patch and on the
+       flop forced to 1; ``make sram-reads``; fault ``prefetch_stuck``
    * - W4
      - Found by the SRAM read check of W3. The window registered the last word
        to fetch from the capture length, one cycle after the arm, so the first
@@ -371,9 +376,12 @@ model-loop`` at NTAPS 14, which applies the bounds of the loop figures in
      - medium
      - The specification names the group of cycle k as the last one counted,
        added at edge k+6, after which SAT holds until the next frame.
-     - edges (release 1.1), whose saturate case aborts a clipping frame and
-       compares the count with the model. Its stream stops before the ABORT
-       write, so no run compares a count where ABORT meets an arriving group.
+     - edges (release 1.1): the saturate case aborts a clipping frame once
+       its stream has stopped and compares the count with the model, and the
+       abort count part writes ABORT four times into an arriving frame whose
+       every taken group saturates, and compares SAT_COUNT exactly with four
+       times the groups that ``smp_out`` shows taken; fault
+       ``sat_abort_group_dropped``
    * - S2
      - A snapshot completes with SAT_COUNT = 400 and the read domain is then
        reset. The proposed Resets row said that the count clears, but
@@ -523,14 +531,9 @@ G14. The plan as it now stands has the fixes, and the first layout, grade-1
      - grade-1 sign-off ir check
 
 The grade's sign-off found one more fault, in the testbench. At 0.909 ns, with
-HCLK at 4 ns, the runs rdreset and fabreset fail. rdreset polls STATUS.ACTIVE
-for 0 after a frame without first seeing it rise through the crossing, so at
-this clock ratio it pushes its next frame into the active one, whose sync the
-design misses as the specification says. fabreset times a fabric reset
-against a frame that has already ended. Both hang on the phase of the clocks:
-rdreset passes at 0.93 ns and above. The testbench is locked for the grade,
-so the two runs, and the coverage, mutants and gate-level checks that replay
-them, stand in ``tb/pending`` (``runs/grade-1.rst``).
+HCLK at 4 ns, the runs rdreset and fabreset failed (``runs/grade-1.rst``).
+Both were races of the testbench against the clock crossing, and both are
+mended (section Testbench clocks below).
 
 The review also recomputed the following and found them sound, and the design
 has since measured most of them. Sample in to sample out takes 7 of the 8
@@ -547,3 +550,102 @@ Static IR drop was not judged by the review. The whole sign-off run of
 route-12 measured 1.16 % (8.1 mV) on VDD, which is an estimate because the
 SRAMs are counted at their typical-only view. See the README for the current
 sign-off state.
+
+Testbench clocks
+----------------
+
+Until release 1.2, the testbench drove HCLK at exactly four read cycles from
+one start phase, so every crossing of the block had been exercised at a
+single phase of two clocks that the specification calls asynchronous. HCLK
+now drifts against clk_rd (:doc:`verification`, Clocks), and ``make
+phase-runs`` and ``make eco-phase-runs`` play every run at 1.0 and 0.909 ns
+from four start phases. The drift showed the two races R1 and R2 and no
+design fault. The change, with the new checks of release 1.1 and the recopy
+part, was then read against the specification, before its first sign-off
+run, by a reviewer with no part in it, which found T1 to T7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 40 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - A directed frame of 8 groups at 0.909 ns is sent in 7.3 ns, before
+       ACTIVE = 1 has crossed. run_frame polled ACTIVE for 0 once the stream
+       was sent, read the last frame's 0, and pushed the next frame into the
+       active one, whose sync the block misses as specified (rdreset, 288
+       mismatches).
+     - medium
+     - run_frame reads EVENTS before the frame and waits until both counts
+       have moved by one before it polls ACTIVE.
+     - rdreset and every run that uses run_frame, at both periods and four
+       phases (``runs/phases-1.rst``)
+   * - R2
+     - After a fabric reset in a frame, fabreset read STATUS and, while it
+       showed ACTIVE = 1, wrote RUN = 1 and expected ERROR. When the frame
+       ended between the read and the write, the write was taken and RUN
+       stayed 1 (fabreset, 12 mismatches).
+     - medium
+     - Each RUN write is followed by a STATUS read in the next transfer. A
+       write followed by ACTIVE = 1 must be refused, and the write that meets
+       the frame end may go either way with CTRL checked against the answer.
+     - fabreset, at both periods and four phases
+   * - T1
+     - The snapshot sweep of release 1.1 now runs its reference pair up to
+       seven more times, not three, and the change was not named. More
+       retries throw away more references with a count of 0.
+     - medium
+     - The limit and its cause (one phase gave four reference frames in a
+       row without a slip) are in :doc:`verification` of release 1.1. The
+       trial still reports a problem when every reference has a 0.
+     - edges (release 1.1)
+   * - T2
+     - No planted fault showed that the recopy part catches the window's
+       prefetch flag stuck at 1.
+     - medium
+     - Fault ``prefetch_stuck_recopy`` plants it and expects handshake to
+       fail.
+     - handshake; sign-off faults and mutants checks
+   * - T3
+     - The claims that every run passes at both periods and four phases,
+       with at least as many compares, had no run record.
+     - medium
+     - ``runs/phases-1.rst`` holds the verdicts and the compare counts.
+     - ``make phase-runs``, ``make eco-phase-runs``
+   * - T4
+     - The abort count takes the last group a frame took from ``smp_out``.
+       A design that sees ABORT one or two cycles later than specified, and
+       counts the later groups too, still passes, because only groups that
+       reach the ports 5 clk_rd cycles after the write must pass unchanged.
+     - low
+     - Not fixed. Pinning the last group to the crossing bound needs the read
+       cycle of the HCLK edge that writes CTRL, and a bound that is wrong by
+       one cycle fails the block at some phase. The 5-cycle bound of the
+       abort part stays, and this is listed as a weakness.
+     - none
+   * - T5
+     - ``scripts/phase_runs.py`` ignored the exit code and allowed 300 s a
+       run, so a run over sign-off's 40 s, or one that printed BENCH PASS
+       and then exited nonzero, passed.
+     - low
+     - A nonzero exit fails the run, and each run gets the bench's budget
+       from the design file (40 s).
+     - ``make phase-runs``
+   * - T6
+     - At a read period that divides HCLK (for example 1.0005 ns), the phase
+       stands still and the drift is lost without a warning.
+     - low
+     - At start-up every run checks that the HCLK edges of the first 4,000
+       cycles fall into each of 50 bins of the read cycle, and reports a
+       problem otherwise.
+     - every run; seen failing at 1.0005 ns (``runs/phases-1.rst``)
+   * - T7
+     - The generator of ``saturate_gains`` checks clipping in both
+       directions over the whole case, while the text said frames 4 to 7.
+     - low
+     - The text now says what the generator checks.
+     - ``make cases`` of release 1.1

@@ -323,8 +323,12 @@ reset (fabreset)    between the read and the write, so the write was        ERRO
                                                                             still required.
 ==================  ======================================================  ==================================================
 
-No other check, compare or run changed, and each run makes at least as many
-compares as before at the sign-off phase (``runs/phases-1.rst``).
+Besides these two, the testbench gained the recopy part of ``handshake`` and
+a check at start-up that fails a run whose read period would hold the phase
+of HCLK still (its edges in the first 4,000 HCLK cycles must fall into each
+of 50 bins of the read cycle). No other check, compare or run changed, and
+each run makes at least as many compares as before at the sign-off phase
+(``runs/phases-1.rst``).
 
 Continuous integration
 ----------------------

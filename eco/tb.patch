@@ -1,5 +1,5 @@
---- a/tb/itic_tb.sv	2026-12-22 23:48:40.034511829 +0000
-+++ b/tb/itic_tb.sv	2026-12-22 23:48:45.457058174 +0000
+--- a/tb/itic_tb.sv	2026-12-23 00:28:52.232340987 +0000
++++ b/tb/itic_tb.sv	2026-12-23 00:28:59.969170034 +0000
 @@ -24,6 +24,7 @@
    localparam logic [11:0] A_LO_OFFSET = 12'h1C0;
    localparam logic [11:0] A_LO_FREQ   = 12'h1C4;
@@ -19,7 +19,7 @@
  
    // generate clocks
    // Place every edge from the start, so that rounding to the time step does
-@@ -456,6 +459,7 @@
+@@ -483,6 +486,7 @@
    int   directed_since = 0;
    logic [2:0] recent_reset = '0;
    bit   hold_decisions = 1'b0;
@@ -27,7 +27,7 @@
    real  pass_after_ns = 1.0e30;
    int   groups_driven = 0;
    real  sync_ns = 0.0;
-@@ -523,6 +527,10 @@
+@@ -550,6 +554,10 @@
            c.ev = 1'b1;
            c.err = $urandom;
          end
@@ -38,7 +38,7 @@
        end
  
        // drive the ports
-@@ -1088,13 +1096,13 @@
+@@ -1115,13 +1123,13 @@
        expect_read(A_UP_TAP0 + 12'(4 * j), 32'h0, "UP_TAP before a snapshot");
        expect_read(A_LO_TAP0 + 12'(4 * j), 32'h0, "LO_TAP before a snapshot");
      end
@@ -54,7 +54,7 @@
      foreach (addresses[k])
        expect_read(addresses[k], 32'h0, "unmapped read");
  
-@@ -1141,13 +1149,13 @@
+@@ -1168,13 +1176,13 @@
  
      // refuse unmapped and read-only addresses
      $display("itic_tb: ahb refusals by address and size");
@@ -70,7 +70,7 @@
      foreach (addresses[k])
        expect_unchanged(addresses[k], 32'h1234_5678, 32'h0, "snapshot word write");
  
-@@ -1244,6 +1252,7 @@
+@@ -1271,6 +1279,7 @@
      expect_read(A_UP_TAP0 + 12'h18, 32'h0, "UP_TAP6 with no adaptation");
      expect_read(A_UP_OFFSET, 32'h0, "UP_OFFSET with no adaptation");
      expect_read(A_LO_FREQ, 32'h0, "LO_FREQ with no adaptation");
@@ -78,7 +78,7 @@
  
      // refuse a second request and read zeros while one is open
      set_xfer(0, 1'b1, A_SNAP, 32'h1);
-@@ -1385,6 +1394,7 @@
+@@ -1412,6 +1421,7 @@
      skip_register_reads = 1'b1;
      write_after_release(A_CTRL, 32'h4, "CTRL write in the first cycle after HRESETn rose", 2);
      expect_read(A_CTRL, 32'h4, "CTRL write in the first cycle after HRESETn rose");
@@ -86,7 +86,7 @@
      for (int i = 0; i < 4; i++) begin
        read_status(status);
        if (status[ST_ACTIVE] !== 1'b1) begin
-@@ -1426,6 +1436,8 @@
+@@ -1453,6 +1463,8 @@
        case_mode = 1'b0;
      end
  
@@ -95,7 +95,7 @@
      watchdog_ns = $realtime + 300000.0;
      bring_up(1'b1);
      start_directed();
-@@ -1640,18 +1652,19 @@
+@@ -1667,18 +1679,19 @@
      expect_events(expected_started, expected_ended, {what, " EVENTS before the reset"});
    endtask
  
@@ -118,7 +118,7 @@
      int          invalid_count;
      int          valid_count;
      int          complete_count;
-@@ -1770,11 +1783,12 @@
+@@ -1797,11 +1810,12 @@
                  mismatch($sformatf("%s: SNAP_INVALID and SNAP_VALID both set, STATUS %08h", what, status));
                expect_read(A_UP_TAP0, 32'h0, {what, " UP_TAP0 of an invalid snapshot"});
                expect_read(A_UP_STATE, 32'h0, {what, " UP_STATE of an invalid snapshot"});
@@ -132,7 +132,7 @@
                  if (observed[j] !== reference[j])
                    same = 1'b0;
                if (!same)
-@@ -2403,6 +2417,382 @@
+@@ -2430,6 +2444,382 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -515,7 +515,7 @@
    // run recopy: the copy taken again at a frame end waits for the prefetch
  
    localparam int SHORT_SET_LEN = 16;
-@@ -2641,7 +3031,7 @@
+@@ -2668,7 +3058,7 @@
      test = name;
      verbose = $test$plusargs("verbose");
      if (!$value$plusargs("cases=%s", case_dir))
@@ -523,8 +523,8 @@
 +      case_dir = "build/eco/src/tests/cases";
      #0.01;
      $display("itic_tb: run %s, clk_rd %0.3f ns, HCLK %0.4f ns from %0.3f ns", test, period_ns, hclk_ns, hclk_phase_ns);
- 
-@@ -2659,8 +3049,20 @@
+     check_phase_sweep();
+@@ -2687,8 +3077,20 @@
          play_case("rdreset");
          case_mode = 1'b0;
          run_rdreset_sweep();

@@ -1,5 +1,5 @@
---- a/doc/verification.rst	2026-12-22 23:48:40.036695255 +0000
-+++ b/doc/verification.rst	2026-12-22 23:48:45.466608306 +0000
+--- a/doc/verification.rst	2026-12-23 00:29:25.856607247 +0000
++++ b/doc/verification.rst	2026-12-23 00:29:31.252219264 +0000
 @@ -55,7 +55,10 @@
  ``C``, ``E``, ``Q`` and ``N`` lines stand only where the read domain is idle
  (no frame active); the testbench holds every stream valid at 0 while it runs
@@ -116,9 +116,9 @@
 +The generator fails the ``saturate`` case unless its frames have samples above
 +127 and below -128, samples that round to exactly 127 and -128, and a group
 +with all four samples saturated. It fails ``saturate_gains`` unless frames 4
-+to 7 all saturate, in both directions, and a copy of the model that plays the
-+same frames at the reset gains counts 0 in each, so that the clipping comes
-+from GAINS.
++to 7 all saturate, the case has samples above 127 and below -128, and a copy
++of the model that plays frames 4 to 7 at the reset gains counts 0 in each,
++so that the clipping comes from GAINS.
  
  Neighbour buffer reads
  ----------------------
@@ -136,7 +136,7 @@
  releases ``HRESETn`` 0.1 ns after an HCLK rising edge, as a flip-flop on HCLK
  would. Among others, the ``fabreset`` run makes the timing checks below.
  
-@@ -257,6 +280,60 @@
+@@ -257,6 +280,65 @@
  still active 2 us after the write fails the run, and the rest of the run is
  skipped.
  
@@ -160,7 +160,12 @@
 +                          writes SNAP while the sync of a frame with no side enabled follows
 +                          0 to 23 clk_rd cycles later. SAT_COUNT, UP_STATE, UP_OFFSET and
 +                          UP_FREQ must all read as in the reference or all read 0, and the
-+                          sweep must reach both outcomes.
++                          sweep must reach both outcomes. A reference with a count or a
++                          slip count of 0 cannot tell the outcomes apart, so its pair of
++                          frames is run again, up to seven times, and the trial reports a
++                          problem if every reference has a 0. The limit was three before
++                          HCLK drifted: at one phase, four reference frames in a row at
++                          random samples made no slip.
 +fabric reset    fabreset  A frame of 256 random groups without errors, on adapted taps,
 +                          gives the reference count. The same groups are played again with
 +                          HRESETn low at group 128. SNAP_VALID and SAT_COUNT must then read

@@ -19,14 +19,16 @@ def play(binary, args, period, phase, log_dir, seconds):
                                 timeout=seconds, text=True)
         text = result.stdout
         ended = f"exit {result.returncode}"
+        code = result.returncode
     except subprocess.TimeoutExpired as expired:
         text = expired.stdout.decode() if isinstance(expired.stdout, bytes) else (expired.stdout or "")
         ended = f"timed out after {seconds} s"
+        code = None
     log.write_text(text)
     lines = text.rstrip().splitlines()
     verdicts = [line for line in lines if re.match(r"BENCH (PASS|FAIL)$", line)]
     last = verdicts[-1] if verdicts else ""
-    failed = (last != "BENCH PASS" or "BENCH FAIL" in verdicts
+    failed = (code != 0 or last != "BENCH PASS" or "BENCH FAIL" in verdicts
               or re.search(r"^%Error|Assertion failed|^MISMATCH|^PROBLEM", text, re.M) is not None)
     summary = next((line for line in reversed(lines) if "comparisons" in line), "no summary line")
     return name, period, phase, not failed, f"{last or 'no verdict'} ({ended}; {summary})", log
@@ -40,7 +42,6 @@ def main():
     parser.add_argument("--phases", nargs="+", required=True)
     parser.add_argument("--logs", required=True)
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--seconds", type=int, default=300)
     options = parser.parse_args()
 
     # check the inputs
@@ -49,12 +50,16 @@ def main():
     binary = pathlib.Path(options.bench)
     if not binary.is_file():
         sys.exit(f"phase-runs: no testbench at {binary}")
-    runs = json.load(open(options.design))["bench"]["plusargs"]
+    # Each run gets the whole bench's time budget, which sign-off gives all
+    # the runs together
+    bench = json.load(open(options.design))["bench"]
+    runs = bench["plusargs"]
+    seconds = bench["seconds"]
     log_dir = pathlib.Path(options.logs)
     log_dir.mkdir(parents=True, exist_ok=True)
 
     # play every combination
-    jobs = [(str(binary), args, period, phase, log_dir, options.seconds)
+    jobs = [(str(binary), args, period, phase, log_dir, seconds)
             for period in options.periods for phase in options.phases for args in runs]
     print(f"phase-runs: {len(runs)} runs at {len(options.periods)} periods and "
           f"{len(options.phases)} phases, {len(jobs)} in all", flush=True)

@@ -145,3 +145,10 @@ name = "prefetch_stuck"
 patch = "tests/faults/prefetch_stuck.patch"
 command = "make sram-reads"
 says = "past the last word captured"
+
+# The same flag seen at the ports: the recopy part of handshake finds the
+# copy after a dropped one a cycle late for a set of one word
+[[fault]]
+name = "prefetch_stuck_recopy"
+patch = "tests/faults/prefetch_stuck.patch"
+fails = "bench:run/test=handshake"

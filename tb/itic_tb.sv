@@ -153,6 +153,33 @@ module itic_tb;
     end
   end
 
+  // Check that the HCLK edges of the first 4,000 cycles fall into each of
+  // 50 bins of the read cycle, since a read period that divides HCLK would
+  // hold the phase still.
+  task automatic check_phase_sweep();
+    bit  hit [50];
+    int  bin;
+    int  empty;
+    real place;
+
+    empty = 0;
+    foreach (hit[i])
+      hit[i] = 1'b0;
+    for (int k = 0; k < 4000; k++) begin
+      place = hclk_phase_ns + real'(k) * hclk_ns;
+      place = place - period_ns * real'($floor(place / period_ns));
+      bin = int'($floor(50.0 * place / period_ns));
+      if (bin >= 0 && bin < 50)
+        hit[bin] = 1'b1;
+    end
+    foreach (hit[i])
+      if (!hit[i])
+        empty++;
+    if (empty != 0)
+      problem($sformatf("HCLK at %0.4f ns leaves %0d of 50 phases of a %0.3f ns read cycle unvisited in 4,000 cycles",
+                        hclk_ns, empty, period_ns));
+  endtask
+
   // count read-clock edges
   always @(posedge clk_rd)
     rd_cycle <= rd_cycle + 1;
@@ -2644,6 +2671,7 @@ module itic_tb;
       case_dir = "tests/cases";
     #0.01;
     $display("itic_tb: run %s, clk_rd %0.3f ns, HCLK %0.4f ns from %0.3f ns", test, period_ns, hclk_ns, hclk_phase_ns);
+    check_phase_sweep();
 
     case (test)
       "ahb":           run_ahb();
