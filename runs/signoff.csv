@@ -10,7 +10,7 @@ itic,exceptions,26
 itic,hold_slack_ns,0.006811
 itic,max_delays_ns,15
 itic,period_ns,1
-itic,power_mw,60.8515
+itic,power_mw,60.8511
 itic,setup_slack_ns,0.024769
 itic,synth_cells,45466
 itic,timed_endpoints,46591
@@ -43,7 +43,7 @@ itic_eco1,exceptions,26
 itic_eco1,hold_slack_ns,0.006932
 itic_eco1,max_delays_ns,15
 itic_eco1,period_ns,1
-itic_eco1,power_mw,60.8789
+itic_eco1,power_mw,60.8784
 itic_eco1,setup_slack_ns,0.024639
 itic_eco1,synth_cells,46927
 itic_eco1,timed_endpoints,46719
