@@ -521,7 +521,8 @@ Known weaknesses
 ----------------
 
 W1 to W4 are the weaknesses found in the finished design
-(:doc:`design_review`). W1, W2 and W4 are fixed, and W3 has no design change.
+(:doc:`design_review`). W1, W2 and W4 are fixed, and W3 needed no design
+change.
 The others are the residual behaviour listed in the README and in
 :doc:`interface`.
 
@@ -554,13 +555,14 @@ The others are the residual behaviour listed in the README and in
        ``abort_ignored`` caught (sign-off, route-12).
    * - W3
      - The window's prefetch flag (``u_up.u_window.fetching``) stuck at 1
-       survives mutation. Its extra reads go past the frame, where the mask
-       sets every A[p] to 0, so they reach no output that the testbench
-       compares.
-     - None. The gap is in verification, and nothing is seen at the ports.
-     - ``make sram-reads``, and the fault ``prefetch_stuck`` caught
-       (sign-off, route-12). Sign-off's mutants check still counts the
-       mutant as a survivor (control mutants 19 of 20, route-12).
+       survived mutation until release 1.2's testbench. Its extra reads go
+       past the frame, where the mask sets every A[p] to 0. The one place
+       the ports show it is the copy taken again after a frame that dropped
+       it: with a side on a set of one word, the earliest sync that starts
+       the next frame comes a cycle later.
+     - None. The gap was in verification, and the RTL is correct.
+     - The recopy part of the handshake run, and ``make sram-reads``. Faults
+       ``prefetch_stuck_recopy`` and ``prefetch_stuck``.
    * - W4
      - The window took the last word to fetch from the capture length one
        cycle after the arm, so the first request after an arm compared
@@ -760,30 +762,32 @@ provided" means that no check or run gives the item.
 
 The planted faults are the ``[[fault]]`` entries of ``signoff/itic.toml``.
 The first six patch out one fix of :doc:`design_review` in a copy of the
-project, ``prefetch_stuck`` plants the mutant that survives as W3, and the
-last two break a copy of the scan netlist or of the placed design.
-On route-12 every one made its check fail as listed.
+project, ``prefetch_stuck`` and ``prefetch_stuck_recopy`` plant the mutant
+of W3, and the last two break a copy of the scan netlist or of the placed
+design. On route-12 every one made its check fail as listed, and
+``prefetch_stuck_recopy`` was added with release 1.2's testbench.
 
-======================  ==============================================  =====================================
-fault                   what it breaks                                  check that must fail
-======================  ==============================================  =====================================
-``gap_slip``            the window pointer takes a slip only with a     bench run gaps
-                        valid group (P2)
-``early_frame_end``     ACTIVE falls without waiting for the capture    bench run reconfig
-                        (P3)
-``rdreset_snapshot``    a read reset no longer ends an open snapshot    bench run rdreset
-                        request as invalid (L3, P4)
-``fabreset_transfer``   ``HREADYOUT`` is no longer held high while      bench run fabreset
-                        ``HRESETn`` is low (P5)
-``run_drop_lost``       the copy is dropped only while the              bench run handshake
-                        synchronized RUN is 0 (W1)
-``abort_ignored``       frame control never sees ABORT (W2)             bench run handshake
-``prefetch_stuck``      the window's prefetch flag stuck at 1 (W3)      ``make sram-reads``, a read past the
-                                                                        last word captured
-``scan_stuck_se``       SE of the middle flip-flop of chain 5 tied low  ``make scan-shift``, chain 5
-``layout_sram_turned``  the first SRAM of the placed design turned, so  ``make check-layout``, macro
-                        that its pins face east                         orientation
-======================  ==============================================  =====================================
+=========================  ==============================================  =====================================
+fault                      what it breaks                                  check that must fail
+=========================  ==============================================  =====================================
+``gap_slip``               the window pointer takes a slip only with a     bench run gaps
+                           valid group (P2)
+``early_frame_end``        ACTIVE falls without waiting for the capture    bench run reconfig
+                           (P3)
+``rdreset_snapshot``       a read reset no longer ends an open snapshot    bench run rdreset
+                           request as invalid (L3, P4)
+``fabreset_transfer``      ``HREADYOUT`` is no longer held high while      bench run fabreset
+                           ``HRESETn`` is low (P5)
+``run_drop_lost``          the copy is dropped only while the              bench run handshake
+                           synchronized RUN is 0 (W1)
+``abort_ignored``          frame control never sees ABORT (W2)             bench run handshake
+``prefetch_stuck``         the window's prefetch flag stuck at 1 (W3)      ``make sram-reads``, a read past the
+                                                                           last word captured
+``prefetch_stuck_recopy``  the same                                        bench run handshake, its recopy part
+``scan_stuck_se``          SE of the middle flip-flop of chain 5 tied low  ``make scan-shift``, chain 5
+``layout_sram_turned``     the first SRAM of the placed design turned, so  ``make check-layout``, macro
+                           that its pins face east                         orientation
+=========================  ==============================================  =====================================
 
 Hand-off views
 --------------

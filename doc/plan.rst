@@ -568,8 +568,9 @@ as :doc:`verification` describes. ``make model-loop`` shows the tracking loop
 at the drift limits, and :doc:`design_review` lists which run covers each
 fault that the review found.
 
-The results below come from ``signoff run signoff/itic.toml`` with
-``--only bench`` and with ``--only coverage,mutants``.
+The results below come from ``signoff run signoff/itic.toml --record`` on
+the testbench of release 1.2, in which HCLK drifts against clk_rd
+(commit 5eff31c).
 
 ======================================  ==========================================
 figure                                  result
@@ -581,14 +582,14 @@ handshake)
 samples per cycle                       4.000
 sample in to sample out                 7 cycles (limit 8)
 error in to taps in use                 5 cycles (limit 6)
-line coverage                           97.4 % (at least 90 %)
-branch coverage                         94.4 % (at least 90 %)
+line coverage                           97.7 % (at least 90 %)
+branch coverage                         95.0 % (at least 90 %)
 mutants, whole design                   30 of 30 caught
-mutants, control                        19 of 20 caught
+mutants, control                        20 of 20 caught
 ======================================  ==========================================
 
-The one surviving control mutant holds the window's prefetch flag at 1. It is
-listed as W3 in :doc:`design_review`.
+The control mutant that holds the window's prefetch flag at 1 survived until
+the recopy part of the handshake run was added (W3 in :doc:`design_review`).
 
 Sign-off covers the testbench on the RTL and the netlists, equivalence,
 clock-domain crossings, timing in both modes at SS and FF, the layout checks

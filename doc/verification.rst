@@ -335,23 +335,30 @@ Continuous integration
 
 ``make ci`` runs four parts side by side, each with its thread count pinned
 so that they share the 15 cores, and prints the time of each
-(``scripts/ci_parts.sh``).
+(``scripts/ci_parts.sh``). The phase runs follow the early sign-off in the
+base and grade parts.
 
-=========  ===============================================  =======  =====  =====
-part       contents                                         threads  run 1  run 2
-=========  ===============================================  =======  =====  =====
-ci-bench   lock, design, bench, coverage and mutants of     5        796 s  878 s
+=========  ===============================================  =======  =====  =====  ======
+part       contents                                         threads  run 1  run 2  run 3
+=========  ===============================================  =======  =====  =====  ======
+ci-bench   lock, design, bench, coverage and mutants of     5        796 s  878 s  1670 s
            ``signoff/itic.toml``
-ci-base    synthesis and placement of 1.0, the layout and   4        225 s  251 s
+ci-base    synthesis and placement of 1.0, the layout and   4        225 s  251 s  1021 s
            SLVT checks, the placed-netlist proof, the
-           early sign-off
-ci-grade   the same for the 1.2 grade                       4        236 s  262 s
-ci-eco     lock, design and bench of release 1.1            2        542 s  630 s
-=========  ===============================================  =======  =====  =====
+           early sign-off, ``make phase-runs``
+ci-grade   the same for the 1.2 grade, with ``make          4        236 s  262 s  1480 s
+           eco-phase-runs``
+ci-eco     lock, design and bench of release 1.1            2        542 s  630 s  1525 s
+=========  ===============================================  =======  =====  =====  ======
 
-Both runs were ``.ci/run`` from a fresh clone with an empty HOME. Run 1, on
+Every run was ``.ci/run`` from a fresh clone with an empty HOME. Run 1, on
 commit f85d7f4, took 805 s in all beside a sign-off run of the grade. Run 2,
-on commit 87a645a, whose build and CI files are those of the commit that
-adds this table, took 887 s (14.8 minutes) with the machine otherwise idle.
+on commit 87a645a, took 887 s (14.8 minutes) with the machine otherwise
+idle. Run 3, on commit 6dd5610, whose build and CI files are those of the
+last commit, passed in 1,670 s (27.8 minutes), above the aim of 20 minutes.
+It ran at the lowest priority while three sign-off runs of five threads each
+used the machine, so it does not show the time on an idle machine, which was
+not measured for this commit. Runs 1 and 2 had neither the phase runs nor
+the larger testbench, whose build now takes about 7 minutes at four jobs.
 The serial CI of release 1.1 took 56 minutes. The bench part sets the time,
 and most of it is the mutants.
