@@ -42,23 +42,23 @@ Compares per run at the sign-off phase (0.37 ns), against sign-off's bench
 check of run clean-4 (commit f85d7f4, HCLK at exactly 4 ns). The lowest
 count over the four phases is given where it differs.
 
-=========  ===========  ================  ==============  ================  ==============
-run        1.0, before  1.0, now          1.1, before     1.1, now          1.1 at 0.909,
-                                                                            before / now
-=========  ===========  ================  ==============  ================  ==============
-ahb        4,361        4,376 (4,375)     4,441           4,456 (4,455)     4,773 / 4,803
-edges      3,244        3,244             23,498          33,660            20,556 / 33,353
-fabreset   32,718       32,774 (32,770)   34,445          34,539 (34,527)   69,660 / 34,643
-gaps       13,966       13,966            13,967          13,967            13,967 / 13,967
-handshake  143,617      155,747 (155,581) 143,617         155,747 (155,581) 151,393 / 165,868
-histmax    3,384        3,384             3,385           3,385             3,385 / 3,385
-impulse    1,032        1,032             1,033           1,033             1,033 / 1,033
-rdreset    68,972       73,826 (73,746)   71,283          76,168            67,589 / 81,802
-reconfig   4,809        4,809             4,812           4,812             4,812 / 4,812
-roles      2,949        2,949             2,951           2,951             2,951 / 2,951
-runcycle   6,362        6,362             6,363           6,363             6,363 / 6,363
-workload   30,960       30,960            30,961          30,961            30,961 / 30,961
-=========  ===========  ================  ==============  ================  ==============
+=========  ===========  =================  ==============  =================  ==============
+run        1.0, before  1.0, now           1.1, before     1.1, now           1.1 at 0.909,
+                                                                              before / now
+=========  ===========  =================  ==============  =================  ==============
+ahb        4,361        4,376 (4,375)      4,441           4,456 (4,455)      4,773 / 4,803
+edges      3,244        3,244              23,498          33,660             20,556 / 33,353
+fabreset   32,718       32,774 (32,770)    34,445          34,539 (34,527)    69,660 / 34,643
+gaps       13,966       13,966             13,967          13,967             13,967 / 13,967
+handshake  143,617      155,747 (155,581)  143,617         155,747 (155,581)  151,393 / 165,868
+histmax    3,384        3,384              3,385           3,385              3,385 / 3,385
+impulse    1,032        1,032              1,033           1,033              1,033 / 1,033
+rdreset    68,972       73,826 (73,746)    71,283          76,168             67,589 / 81,802
+reconfig   4,809        4,809              4,812           4,812              4,812 / 4,812
+roles      2,949        2,949              2,951           2,951              2,951 / 2,951
+runcycle   6,362        6,362              6,363           6,363              6,363 / 6,363
+workload   30,960       30,960             30,961          30,961             30,961 / 30,961
+=========  ===========  =================  ==============  =================  ==============
 
 Every run makes at least as many compares as before, but one. fabreset of
 the grade counted 69,660 before because it failed: after the race it polled
