@@ -71,7 +71,7 @@ Record runs
 configuration              verdict           figures
 =========================  ================  ===================================================
 ``signoff/itic.toml``      SIGNOFF PASS      29 passed; coverage 97.7 / 95.0 %, mutants 30 of 30
-                                             and 20 of 20, faults 10 of 10
+                                             and 20 of 20, faults 11 of 11
 ``itic_eco1.toml``         SIGNOFF PASS      30 passed; coverage 99.0 / 98.4 %, mutants 30 of 30
                                              and 20 of 20, faults 3 of 3
 ``itic_1100.toml``         stopped           by the out-of-memory killer after 19 checks, all
