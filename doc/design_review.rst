@@ -9,7 +9,8 @@ were found in the finished design. The change that fixes W1 and W2 was
 reviewed in the same way before its RTL was written, which found H1 to H5,
 and so was the saturation count of release 1.1, which found S1 to S3. The
 testbench change that lets HCLK drift was read before its first sign-off run,
-which found T1 to T7 (section Testbench clocks). The
+which found T1 to T7, and its coverage showed T8 (section Testbench
+clocks). The
 table keeps each fault with its
 failing case, its severity, the fix as the design now has it (or the reason
 for none) and the run that covers it. The testbench runs are named in
@@ -562,7 +563,8 @@ phase-runs`` and ``make eco-phase-runs`` play every run at 1.0 and 0.909 ns
 from four start phases. The drift showed the two races R1 and R2 and no
 design fault. The change, with the new checks of release 1.1 and the recopy
 part, was then read against the specification, before its first sign-off
-run, by a reviewer with no part in it, which found T1 to T7.
+run, by a reviewer with no part in it, which found T1 to T7. The coverage
+measured on the new testbench then showed T8.
 
 .. list-table::
    :header-rows: 1
@@ -649,3 +651,18 @@ run, by a reviewer with no part in it, which found T1 to T7.
      - low
      - The text now says what the generator checks.
      - ``make cases`` of release 1.1
+   * - T8
+     - The coverage of release 1.0 on the new testbench, 97.7 % of lines and
+       95.0 % of branches, stayed below release 1.1's 98.7 / 97.5 %. No case
+       of 1.0 made the output clip or the tracker saturate, so the LMS update
+       of taps that slipped twice between a gradient and its use, and the
+       saturation of the tracker's proportional term and rate, were never
+       reached; 1.1 reaches them only with its own saturate cases.
+     - low
+     - The case ``clip`` plays frames at GAINS = 0x0F000000, the gains of
+       1.1's ``saturate_gains``, without the count, and the edges run plays
+       it after ``edges``. The coverage of 1.0 rose to 98.8 / 97.8 %
+       (``signoff run --only coverage`` on the change). Fault
+       ``rate_wraps`` lets the rate wrap past +255: edges fails with 5,156
+       mismatches, and no other run fails.
+     - edges; sign-off faults check

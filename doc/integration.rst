@@ -761,11 +761,13 @@ provided" means that no check or run gives the item.
      -
 
 The planted faults are the ``[[fault]]`` entries of ``signoff/itic.toml``.
-The first six patch out one fix of :doc:`design_review` in a copy of the
+Seven of them patch out one fix of :doc:`design_review` in a copy of the
 project, ``prefetch_stuck`` and ``prefetch_stuck_recopy`` plant the mutant
-of W3, and the last two break a copy of the scan netlist or of the placed
-design. On route-12 every one made its check fail as listed, and
-``prefetch_stuck_recopy`` was added with release 1.2's testbench.
+of W3, ``rate_wraps`` breaks a saturation that only the clip case reaches
+(T8), and the last two break a copy of the scan netlist or of the placed
+design. On route-12 every one made its check fail as listed;
+``prefetch_stuck_recopy`` and ``rate_wraps`` were added with release 1.2's
+testbench.
 
 =========================  ==============================================  =====================================
 fault                      what it breaks                                  check that must fail
@@ -781,9 +783,13 @@ fault                      what it breaks                                  check
 ``run_drop_lost``          the copy is dropped only while the              bench run handshake
                            synchronized RUN is 0 (W1)
 ``abort_ignored``          frame control never sees ABORT (W2)             bench run handshake
+``w4_last_word``           the window takes its last word from the         bench run reconfig
+                           previous arm's capture length (W4)
 ``prefetch_stuck``         the window's prefetch flag stuck at 1 (W3)      ``make sram-reads``, a read past the
                                                                            last word captured
 ``prefetch_stuck_recopy``  the same                                        bench run handshake, its recopy part
+``rate_wraps``             the tracker's rate wraps past +255 instead of   bench run edges, its clip case
+                           saturating (T8)
 ``scan_stuck_se``          SE of the middle flip-flop of chain 5 tied low  ``make scan-shift``, chain 5
 ``layout_sram_turned``     the first SRAM of the placed design turned, so  ``make check-layout``, macro
                            that its pins face east                         orientation

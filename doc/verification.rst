@@ -116,7 +116,19 @@ reconfig       DEC_LAG 100; RUN = 0 in the background early in frame 3, a FRAME_
                snapshot, then FRAME_LEN 600 with ROLE_RESTART and RUN at once; frame
                4 reads both sides. After RUN cycles to FRAME_LEN 16 and then 64, the
                upper side reads a set of one word in frame 6 and of four in frame 7
+clip           three frames of 1,024 groups at the reset gains (capture only, upper     8,408
+               side, both sides), then GAINS = 0x0F000000 (KP 0, KI 0, KC 15) from
+               frame 4: the tracker runs away, the sides slip 5 to 73 times net a
+               frame, and frames 4 to 7 clip 18 samples above 127 and 21 below -128;
+               a RUN cycle back to the reset gains and frame 8 on both sides. The
+               ``edges`` run plays it after ``edges``
 =============  =======================================================================  =======
+
+The generator fails the ``clip`` case unless frames 4 to 7 have samples
+above 127 and below -128, and a copy of the model that plays frames 4 to 7 at
+the reset gains has none, so that the clipping comes from GAINS. It reaches
+the saturation of the tracker's proportional term and rate, and the LMS
+updates of taps that slipped twice between a gradient and its use.
 
 Neighbour buffer reads
 ----------------------

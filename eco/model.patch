@@ -1,6 +1,6 @@
 diff -ru a/model/closed_loop.py b/model/closed_loop.py
---- a/model/closed_loop.py	2026-12-22 00:54:10.160574112 +0000
-+++ b/model/closed_loop.py	2026-12-22 00:54:10.173776777 +0000
+--- a/model/closed_loop.py	2026-12-23 04:48:54.855961816 +0000
++++ b/model/closed_loop.py	2026-12-23 04:48:54.860855444 +0000
 @@ -1,6 +1,6 @@
  # Closed-loop drive of the model and case-file writing
  
@@ -18,22 +18,16 @@ diff -ru a/model/closed_loop.py b/model/closed_loop.py
      def poll_active(self):
          """Let the frame end and the next one arm, as the testbench's ACTIVE poll does."""
 diff -ru a/model/gen_cases.py b/model/gen_cases.py
---- a/model/gen_cases.py	2026-12-22 22:50:34.633810358 +0000
-+++ b/model/gen_cases.py	2026-12-22 22:50:52.838570108 +0000
-@@ -2,16 +2,17 @@
- # Case-file generator
- 
- import argparse
-+import copy
- import os
- import sys
+--- a/model/gen_cases.py	2026-12-23 04:48:54.856016298 +0000
++++ b/model/gen_cases.py	2026-12-23 04:49:00.318602380 +0000
+@@ -8,11 +8,11 @@
  
  import numpy as np
  
 -from itic_model import (Block, replay, make_role, make_gains, ADDR_CTRL,
 +from itic_model import (Block, replay, make_role, make_gains, sat, ADDR_CTRL,
                          ADDR_FRAME_LEN, ADDR_LAGS, ADDR_GAINS, ADDR_ROLE_LEN, ADDR_ROLE,
--                        ADDR_EVENTS, RESET_KP, RESET_KI, RESET_KC)
+-                        ADDR_EVENTS, RESET_MU, RESET_KP, RESET_KI, RESET_KC)
 +                        ADDR_EVENTS, ADDR_SAT_COUNT, RESET_MU, RESET_KP, RESET_KI, RESET_KC)
  from closed_loop import Session
 -from channel import TrackSignal
@@ -41,12 +35,17 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
  
  DRIFT_UP = 0.001
  DRIFT_LO = -0.001
-@@ -19,8 +20,24 @@
+@@ -20,6 +20,7 @@
  RUN = 1
  ROLE_RESTART = 2
  TAP_CLEAR = 4
 +ABORT = 8
  HISTMAX_PREAMBLE = 20
+ 
+ # The clip case: with the proportional and frequency shifts of GAINS at 0 and
+@@ -30,6 +31,21 @@
+ CLIP_FRAMES = 4
+ CLIP_SEED = 101
  
 +# A gain of 1.6 puts the target's outer levels at +-128, so that about half of
 +# those samples leave the 8-bit range after cancellation.
@@ -66,7 +65,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
  
  class CaseBuilder:
      """A session plus the tracks captured so far, so that each frame's signal carries the
-@@ -35,6 +52,7 @@
+@@ -44,6 +60,7 @@
          self.captured = [None, None, None]
          self.drift = (DRIFT_UP, DRIFT_LO)
          self.noise = NOISE
@@ -74,7 +73,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
          self.port_cycle_hook = None
  
      def lags(self, err_lag, dec_lag):
-@@ -65,19 +83,31 @@
+@@ -74,19 +91,31 @@
          for _ in range(extra):
              self.session.step(None)
  
@@ -112,7 +111,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
          cycle = 0
          n = 0
          while n < groups:
-@@ -108,6 +138,14 @@
+@@ -117,6 +146,14 @@
          return path
  
  
@@ -127,7 +126,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
  def start(builder, frame_len, err_lag=12, dec_lag=20, gains=None, roles=None):
      session = builder.session
      session.comment("configuration")
-@@ -449,6 +487,237 @@
+@@ -458,6 +495,237 @@
      return [builder]
  
  
@@ -362,10 +361,10 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
 +    return [builder]
 +
 +
- CASES = {
-     "workload": case_workload,
-     "gaps": case_gaps,
-@@ -459,6 +728,8 @@
+ class ClipTally:
+     """Rounded output samples of the groups that frames took, above 127 and below -128."""
+ 
+@@ -547,6 +815,8 @@
      "histmax": case_histmax,
      "rdreset": case_rdreset,
      "reconfig": case_reconfig,
@@ -375,8 +374,8 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
  SEEDS = {name: index + 1 for index, name in enumerate(CASES)}
  
 diff -ru a/model/itic_model.py b/model/itic_model.py
---- a/model/itic_model.py	2026-12-22 00:54:10.160390603 +0000
-+++ b/model/itic_model.py	2026-12-22 00:54:10.174677813 +0000
+--- a/model/itic_model.py	2026-12-23 04:48:54.856057826 +0000
++++ b/model/itic_model.py	2026-12-23 04:48:54.860906720 +0000
 @@ -27,6 +27,7 @@
  ADDR_LOCK_THR = 0x030
  ADDR_SNAP = 0x040

@@ -1,5 +1,5 @@
---- a/tb/itic_tb.sv	2026-12-23 00:28:52.232340987 +0000
-+++ b/tb/itic_tb.sv	2026-12-23 00:28:59.969170034 +0000
+--- a/tb/itic_tb.sv	2026-12-23 04:48:54.858532076 +0000
++++ b/tb/itic_tb.sv	2026-12-23 04:48:54.864262544 +0000
 @@ -24,6 +24,7 @@
    localparam logic [11:0] A_LO_OFFSET = 12'h1C0;
    localparam logic [11:0] A_LO_FREQ   = 12'h1C4;
@@ -524,15 +524,17 @@
      #0.01;
      $display("itic_tb: run %s, clk_rd %0.3f ns, HCLK %0.4f ns from %0.3f ns", test, period_ns, hclk_ns, hclk_phase_ns);
      check_phase_sweep();
-@@ -2687,8 +3077,20 @@
+@@ -2687,12 +3077,20 @@
          play_case("rdreset");
          case_mode = 1'b0;
          run_rdreset_sweep();
 +        read_reset_count();
-+      end
-+      "edges": begin
-+        bring_up(1'b1);
-+        play_case("edges");
+       end
+       "edges": begin
+         bring_up(1'b1);
+         play_case("edges");
+         bring_up(1'b1);
+         play_case("clip");
 +        bring_up(1'b1);
 +        play_case("saturate");
 +        bring_up(1'b1);
@@ -541,8 +543,5 @@
 +        run_snapshot_sweep();
 +        abort_count();
        end
--      "workload", "gaps", "edges", "impulse", "runcycle", "roles", "histmax", "reconfig": begin
-+      "workload", "gaps", "impulse", "runcycle", "roles", "histmax", "reconfig": begin
+       "workload", "gaps", "impulse", "runcycle", "roles", "histmax", "reconfig": begin
          if (!$value$plusargs("case=%s", name))
-           name = test;
-         bring_up(1'b1);

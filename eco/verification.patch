@@ -1,5 +1,5 @@
---- a/doc/verification.rst	2026-12-23 00:29:25.856607247 +0000
-+++ b/doc/verification.rst	2026-12-23 00:29:31.252219264 +0000
+--- a/doc/verification.rst	2026-12-23 04:50:17.113529448 +0000
++++ b/doc/verification.rst	2026-12-23 04:50:17.115210761 +0000
 @@ -55,7 +55,10 @@
  ``C``, ``E``, ``Q`` and ``N`` lines stand only where the read domain is idle
  (no frame active); the testbench holds every stream valid at 0 while it runs
@@ -12,7 +12,7 @@
  
  A fabric command with the prefix ``B`` (for example ``B C 004 00000001``)
  is started in the background: the testbench goes on with the following ``S``
-@@ -72,51 +75,70 @@
+@@ -72,57 +75,69 @@
  The second comment line names the case, its seed and the NTAPS that the file
  was generated for, which must match the RTL. The files are written by
  ``make cases`` (``model/gen_cases.py``), which plays each file back into a
@@ -62,6 +62,12 @@
 -               snapshot, then FRAME_LEN 600 with ROLE_RESTART and RUN at once; frame
 -               4 reads both sides. After RUN cycles to FRAME_LEN 16 and then 64, the
 -               upper side reads a set of one word in frame 6 and of four in frame 7
+-clip           three frames of 1,024 groups at the reset gains (capture only, upper     8,408
+-               side, both sides), then GAINS = 0x0F000000 (KP 0, KI 0, KC 15) from
+-               frame 4: the tracker runs away, the sides slip 5 to 73 times net a
+-               frame, and frames 4 to 7 clip 18 samples above 127 and 21 below -128;
+-               a RUN cycle back to the reset gains and frame 8 on both sides. The
+-               ``edges`` run plays it after ``edges``
 -=============  =======================================================================  =======
 +==============  =======================================================================  =======
 +case            what it covers                                                           S lines
@@ -100,6 +106,12 @@
 +                snapshot, then FRAME_LEN 600 with ROLE_RESTART and RUN at once; frame
 +                4 reads both sides. After RUN cycles to FRAME_LEN 16 and then 64, the
 +                upper side reads a set of one word in frame 6 and of four in frame 7
++clip            three frames of 1,024 groups at the reset gains (capture only, upper     8,408
++                side, both sides), then GAINS = 0x0F000000 (KP 0, KI 0, KC 15) from
++                frame 4: the tracker runs away, the sides slip 5 to 73 times net a
++                frame, and frames 4 to 7 clip 18 samples above 127 and 21 below -128;
++                a RUN cycle back to the reset gains and frame 8 on both sides. The
++                ``edges`` run plays it after ``edges``
 +saturate        samples at 1.6 times the usual level, so that the outer target levels    4,195
 +                are +-128 and about half of them saturate after cancellation; nine
 +                frames of 512 groups with snapshots between them: frames 1 to 3 and
@@ -112,17 +124,24 @@
 +                cycle back to the reset gains, then a snapshot that still reads 5,
 +                and frame 8 on both sides
 +==============  =======================================================================  =======
-+
+ 
+ The generator fails the ``clip`` case unless frames 4 to 7 have samples
+ above 127 and below -128, and a copy of the model that plays frames 4 to 7 at
+@@ -130,6 +145,13 @@
+ the saturation of the tracker's proportional term and rate, and the LMS
+ updates of taps that slipped twice between a gradient and its use.
+ 
 +The generator fails the ``saturate`` case unless its frames have samples above
 +127 and below -128, samples that round to exactly 127 and -128, and a group
 +with all four samples saturated. It fails ``saturate_gains`` unless frames 4
 +to 7 all saturate, the case has samples above 127 and below -128, and a copy
 +of the model that plays frames 4 to 7 at the reset gains counts 0 in each,
 +so that the clipping comes from GAINS.
- 
++
  Neighbour buffer reads
  ----------------------
-@@ -138,9 +160,10 @@
+ 
+@@ -150,9 +172,10 @@
  Directed runs
  -------------
  
@@ -136,7 +155,7 @@
  releases ``HRESETn`` 0.1 ns after an HCLK rising edge, as a flip-flop on HCLK
  would. Among others, the ``fabreset`` run makes the timing checks below.
  
-@@ -257,6 +280,65 @@
+@@ -269,6 +292,66 @@
  still active 2 us after the write fails the run, and the rest of the run is
  skipped.
  
@@ -144,7 +163,8 @@
 +----------------
 +
 +Every case compares SAT_COUNT with the model after each snapshot, and the
-+``edges`` run plays ``saturate`` and ``saturate_gains`` after ``edges``. The ``ahb`` run expects
++``edges`` run plays ``saturate`` and ``saturate_gains`` after ``edges`` and
++``clip``. The ``ahb`` run expects
 +SAT_COUNT to read 0 before the first snapshot and with both sides stale, and
 +a write to it to be refused. The frame start and the resets that a case file
 +cannot express are checked by directed parts of the runs below. Their

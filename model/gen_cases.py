@@ -2,6 +2,7 @@
 # Case-file generator
 
 import argparse
+import copy
 import os
 import sys
 
@@ -9,7 +10,7 @@ import numpy as np
 
 from itic_model import (Block, replay, make_role, make_gains, ADDR_CTRL,
                         ADDR_FRAME_LEN, ADDR_LAGS, ADDR_GAINS, ADDR_ROLE_LEN, ADDR_ROLE,
-                        ADDR_EVENTS, RESET_KP, RESET_KI, RESET_KC)
+                        ADDR_EVENTS, RESET_MU, RESET_KP, RESET_KI, RESET_KC)
 from closed_loop import Session
 from channel import TrackSignal
 
@@ -20,6 +21,14 @@ RUN = 1
 ROLE_RESTART = 2
 TAP_CLEAR = 4
 HISTMAX_PREAMBLE = 20
+
+# The clip case: with the proportional and frequency shifts of GAINS at 0 and
+# the centring term nearly off, the tracker runs away, the taps slip by two
+# between a gradient and its update, and the output leaves the 8-bit range.
+CLIP_LOOP_GAINS = make_gains(0, 0, 0, 15)
+CLIP_LEN = 1024
+CLIP_FRAMES = 4
+CLIP_SEED = 101
 
 
 class CaseBuilder:
@@ -449,6 +458,85 @@ def case_reconfig(args):
     return [builder]
 
 
+class ClipTally:
+    """Rounded output samples of the groups that frames took, above 127 and below -128."""
+
+    def __init__(self, block):
+        self.block = block
+        self.pending = None
+        self.above = 0
+        self.below = 0
+
+    # the group in the subtraction register loads the output register at the next edge
+    def __call__(self, t, out_valid, out_data):
+        group = self.pending
+        if group is not None and group.in_frame and self.block.out_valid:
+            rounded = [(d + 4) >> 3 for d in group.diff]
+            self.above += sum(1 for r in rounded if r > 127)
+            self.below += sum(1 for r in rounded if r < -128)
+        self.pending = self.block.subtract
+
+
+def clip_frames(builder, gains, label):
+    """A RUN cycle to new gains, then frames back to back; the clipped samples of each."""
+    session = builder.session
+    tally = ClipTally(builder.block)
+    session.cycle_hook = tally
+    session.comment(f"RUN cycle with GAINS {gains:08x}")
+    session.write(ADDR_CTRL, 0)
+    session.write(ADDR_GAINS, gains)
+    session.write(ADDR_CTRL, RUN)
+    session.wait(20)
+    for index in range(CLIP_FRAMES):
+        session.comment(f"frame {index + 4}")
+        builder.frame()
+        if index < CLIP_FRAMES - 1:
+            builder.wait_armed()
+        else:
+            end_with_snapshot(builder)
+        report_frame(builder, f"frame {index + 4}, {label}")
+    session.cycle_hook = None
+    print(f"  {label}: {tally.above} samples above 127, {tally.below} below -128")
+    return tally.above, tally.below
+
+
+def case_clip(args):
+    """Frames at the reset gains, then at gains whose tracker runs away, so that the
+    output clips at the usual signal level, and back."""
+    builder = CaseBuilder("clip", args.seed, args.ntaps)
+    session = builder.session
+    start(builder, CLIP_LEN)
+
+    # capture, upper side, then both sides at the reset gains
+    for index in range(3):
+        session.comment(f"frame {index + 1}")
+        builder.frame()
+        if index < 2:
+            builder.wait_armed()
+        report_frame(builder, f"frame {index + 1}")
+    end_with_snapshot(builder)
+
+    # the same frames at the reset gains on a copy of the session, which must not clip
+    reference = copy.deepcopy(builder)
+    reference.session.record = False
+    kept = clip_frames(reference, make_gains(RESET_MU, RESET_KP, RESET_KI, RESET_KC), "reset gains")
+    clipped = clip_frames(builder, CLIP_LOOP_GAINS, "loop gains")
+
+    session.comment("RUN cycle back to the reset gains")
+    session.write(ADDR_CTRL, 0)
+    session.write(ADDR_GAINS, make_gains(RESET_MU, RESET_KP, RESET_KI, RESET_KC))
+    session.write(ADDR_CTRL, RUN)
+    session.wait(20)
+    session.comment("frame 8")
+    builder.frame()
+    report_frame(builder, "frame 8")
+    end_with_snapshot(builder)
+
+    if any(kept) or not all(clipped):
+        raise RuntimeError(f"clip: clipped samples {clipped} at the loop gains and {kept} at the reset gains")
+    return [builder]
+
+
 CASES = {
     "workload": case_workload,
     "gaps": case_gaps,
@@ -462,10 +550,17 @@ CASES = {
 }
 SEEDS = {name: index + 1 for index, name in enumerate(CASES)}
 
+# Cases added after the others keep their own seed, so that adding one
+# changes no other case file.
+LATER_CASES = {
+    "clip": case_clip,
+}
+LATER_SEEDS = {"clip": CLIP_SEED}
+
 
 def main():
     parser = argparse.ArgumentParser(description="write the case files from the reference model")
-    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("cases", nargs="*", default=list(CASES) + list(LATER_CASES))
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     parser.add_argument("--ntaps", type=int, default=14)
     parser.add_argument("--seed", type=int, default=None)
@@ -474,10 +569,11 @@ def main():
     failed = 0
     chosen_seed = args.seed
     for name in args.cases:
-        args.seed = SEEDS[name] if chosen_seed is None else chosen_seed
+        seeds = LATER_SEEDS if name in LATER_CASES else SEEDS
+        args.seed = seeds[name] if chosen_seed is None else chosen_seed
         command = f"model/gen_cases.py {name} --seed {args.seed} --ntaps {args.ntaps}"
         print(f"case {name} (seed {args.seed})")
-        builders = CASES[name](args)
+        builders = (LATER_CASES[name] if name in LATER_CASES else CASES[name])(args)
         for entry in builders:
             builder, variant = entry if isinstance(entry, tuple) else (entry, "")
             path = builder.write_file(args.out, command, variant)

@@ -152,3 +152,9 @@ says = "past the last word captured"
 name = "prefetch_stuck_recopy"
 patch = "tests/faults/prefetch_stuck.patch"
 fails = "bench:run/test=handshake"
+
+# The clip case of the edges run: the tracker's rate wraps past +255
+# instead of saturating, which no other run reaches
+[[fault]]
+patch = "tests/faults/rate_wraps.patch"
+fails = "bench:run/test=edges"

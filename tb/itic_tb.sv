@@ -2688,7 +2688,13 @@ module itic_tb;
         case_mode = 1'b0;
         run_rdreset_sweep();
       end
-      "workload", "gaps", "edges", "impulse", "runcycle", "roles", "histmax", "reconfig": begin
+      "edges": begin
+        bring_up(1'b1);
+        play_case("edges");
+        bring_up(1'b1);
+        play_case("clip");
+      end
+      "workload", "gaps", "impulse", "runcycle", "roles", "histmax", "reconfig": begin
         if (!$value$plusargs("case=%s", name))
           name = test;
         bring_up(1'b1);
