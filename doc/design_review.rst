@@ -662,7 +662,7 @@ measured on the new testbench then showed T8.
      - The case ``clip`` plays frames at GAINS = 0x0F000000, the gains of
        1.1's ``saturate_gains``, without the count, and the edges run plays
        it after ``edges``. The coverage of 1.0 rose to 98.8 / 97.8 %
-       (``signoff run --only coverage`` on the change). Fault
-       ``rate_wraps`` lets the rate wrap past +255: edges fails with 5,156
-       mismatches, and no other run fails.
-     - edges; sign-off faults check
+       (``signoff run --only coverage`` on the change, and run clean-6).
+       Fault ``rate_wraps`` lets the rate wrap past +255: edges fails with
+       5,156 mismatches, and no other run fails.
+     - edges; sign-off faults check (clean-6)

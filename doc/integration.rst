@@ -765,9 +765,9 @@ Seven of them patch out one fix of :doc:`design_review` in a copy of the
 project, ``prefetch_stuck`` and ``prefetch_stuck_recopy`` plant the mutant
 of W3, ``rate_wraps`` breaks a saturation that only the clip case reaches
 (T8), and the last two break a copy of the scan netlist or of the placed
-design. On route-12 every one made its check fail as listed;
-``prefetch_stuck_recopy`` and ``rate_wraps`` were added with release 1.2's
-testbench.
+design. ``prefetch_stuck_recopy`` and ``rate_wraps`` were added with
+release 1.2's testbench. In the release run clean-6 every one made its
+check fail as listed (faults 12 of 12).
 
 =========================  ==============================================  =====================================
 fault                      what it breaks                                  check that must fail

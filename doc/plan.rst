@@ -568,9 +568,9 @@ as :doc:`verification` describes. ``make model-loop`` shows the tracking loop
 at the drift limits, and :doc:`design_review` lists which run covers each
 fault that the review found.
 
-The results below come from ``signoff run signoff/itic.toml --record`` on
-the testbench of release 1.2, in which HCLK drifts against clk_rd
-(commit 5eff31c).
+The results below come from the release run clean-6 of ``signoff run
+signoff/itic.toml`` (commit 0dd142e), on the testbench of release 1.2, in
+which HCLK drifts against clk_rd and the edges run plays the clip case.
 
 ======================================  ==========================================
 figure                                  result
@@ -582,8 +582,8 @@ handshake)
 samples per cycle                       4.000
 sample in to sample out                 7 cycles (limit 8)
 error in to taps in use                 5 cycles (limit 6)
-line coverage                           97.7 % (at least 90 %)
-branch coverage                         95.0 % (at least 90 %)
+line coverage                           98.8 % (at least 90 %)
+branch coverage                         97.8 % (at least 90 %)
 mutants, whole design                   30 of 30 caught
 mutants, control                        20 of 20 caught
 ======================================  ==========================================

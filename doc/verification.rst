@@ -335,12 +335,13 @@ reset (fabreset)    between the read and the write, so the write was        ERRO
                                                                             still required.
 ==================  ======================================================  ==================================================
 
-Besides these two, the testbench gained the recopy part of ``handshake`` and
-a check at start-up that fails a run whose read period would hold the phase
+Besides these two, the testbench gained the recopy part of ``handshake``, a
+check at start-up that fails a run whose read period would hold the phase
 of HCLK still (its edges in the first 4,000 HCLK cycles must fall into each
-of 50 bins of the read cycle). No other check, compare or run changed, and
-each run makes at least as many compares as before at the sign-off phase
-(``runs/phases-1.rst``).
+of 50 bins of the read cycle), and the ``clip`` case, which the ``edges``
+run plays after ``edges`` (T8 in :doc:`design_review`). No other check,
+compare or run changed, and each run makes at least as many compares as
+before at the sign-off phase (``runs/phases-1.rst``, ``runs/phases-2.rst``).
 
 Continuous integration
 ----------------------

@@ -30,3 +30,4 @@ place-g1-med,46875,place,49789,-27.3,-30.5,,,,,56.0,7.3,"not taken on: the grade
 grade-1,45057,final,49389,12.5,0.0,9.3,0,0,8599.5,56.2,8.2,"timing closed at 909 ps: synthesis at high effort, placed -6.2 ps, tree +19.6 ps, route clean; sign-off setup +21.8 ps SS, hold +9.1 ps FF, drop 1.20 %; SIGNOFF FAIL on the testbench runs rdreset and fabreset at 0.909 ns alone, listed in tb/pending"
 clean-4,45466 / 46927 / 45057,final,49799 / 50044 / 49389,16.5 / 16.5 / 12.5,0.0,9.4 / 9.4 / 9.3,0,0,8583.4 / 8616.7 / 8599.5,56.0 / 56.1 / 56.2,7.5 / 7.5 / 8.2,"make signoff --release from a fresh clone of f85d7f4 in 82 min, exit 2: SIGNOFF PASS for itic (30 passed) and itic_eco1 (31 passed); SIGNOFF FAIL for itic_1100 on the four checks in tb/pending alone (27 passed, record 19 of 19); own checks of all three passed; 1.0, 1.1 and 1.2 netlists and DEFs equal to route-12, eco1-1 and grade-1"
 clean-5,45466 / 46927 / 45057,final,49799 / 50044 / 49389,16.5 / 16.5 / 12.5,0.0,9.4 / 9.4 / 9.3,0,0,8583.4 / 8616.7 / 8599.5,56.0 / 56.1 / 56.2,7.5 / 7.5 / 8.2,"make signoff --release from a fresh clone of 51210ad on the drifting-HCLK testbench: SIGNOFF PASS for itic (30 passed); itic_eco1 not ended at the commit, every check it reached passed; itic_1100 killed by the out-of-memory killer and rerun by hand, not ended at the commit; own checks and phase runs passed; 1.0, 1.1 and 1.2 netlists and DEFs equal to route-12, eco1-1 and grade-1"
+clean-6,45466 / 46927 / 45057,final,49799 / 50044 / 49389,16.5 / 16.5 / 12.5,0.0,9.4 / 9.4 / 9.3,0,0,8583.4 / 8616.7 / 8599.5,56.0 / 56.1 / 56.2,7.5 / 7.5 / 8.2,"make signoff --release from a fresh clone of 0dd142e (clip case in edges) in 194 min, exit 0: SIGNOFF PASS for itic (30 passed, faults 12 of 12), itic_eco1 (31 passed) and itic_1100 (31 passed); coverage 98.8 / 97.8, 99.0 / 98.4 and 99.0 / 98.4 %, mutants 30/30 and 20/20 each; own checks and phase runs (96 of 96 twice) passed; 1.0, 1.1 and 1.2 netlists and DEFs equal to route-12, eco1-1 and grade-1"

@@ -1,0 +1,77 @@
+Clean release build of releases 1.0, 1.1 and 1.2 (run clean-6)
+===============================================================
+
+One ``make signoff SIGNOFF_FLAGS=--release PNR_THREADS=8 SYNTH_THREADS=8
+SIGNOFF_THREADS=5`` was started at 05:11 from a fresh clone of commit
+0dd142e, whose ``build/`` was a link to a new, empty folder. It built the
+layout and hand-off views of 1.0, the scan netlist, the ECO and hand-off
+views of 1.1 and the layout and hand-off views of the 1.2 grade in 10
+minutes, then ran the three sign-off runs with the release bars side by
+side, five threads each, and the own checks of the three layouts. It ended
+at 08:25 with exit status 0, after 3 hours and 14 minutes.
+
+From 06:23 the record run of itic_1100 shared the machine, and from 07:15
+and 07:36 those of itic and itic_eco1 (``signoff run --record`` in the
+working tree, at nice 5). At 07:38, with under 5 GB of memory left while the
+planted faults of the release runs built their testbenches, a guard stopped
+the three record runs; the release runs went on. The record runs were
+started again from 07:52 (``runs/signoff.csv``, section Record runs below).
+
+Rebuilt files
+-------------
+
+=========================================  ====================  =========================
+file                                       sha256 (first 16)     equal to
+=========================================  ====================  =========================
+1.0 netlist, ``build/syn/itic.synth.v``    ``98315abd426557a1``  route-12, clean-1 to -5
+1.0 final DEF, ``build/pnr/final.def``     ``287f13645417f794``  route-12, clean-1 to -5
+1.1 netlist, ``build/eco/syn/...``         ``312d29f09fe4777a``  eco1-1, clean-2 to -5
+1.1 final DEF, ``build/eco/pnr/...``       ``3842374ba9be1adf``  eco1-1, clean-2 to -5
+1.2 netlist, ``build/g1100/syn/...``       ``12a6b73b117267a6``  grade-1, clean-4, clean-5
+1.2 final DEF, ``build/g1100/pnr/...``     ``b6bc659712757b30``  grade-1, clean-4, clean-5
+=========================================  ====================  =========================
+
+Own checks
+----------
+
+Every own check of the three layouts passed in the same command
+(``own-checks: all passed``, ``own-checks-eco1: all passed``,
+``own-checks-1100: all passed``), among them the phase runs of both
+testbenches (``phase-runs: 96 of 96 passed`` twice, ``runs/phases-2.rst``),
+the four-state run, the SRAM read check and each failing copy.
+
+Sign-off
+--------
+
+=========================  ================  ===================================================
+configuration              verdict           checks
+=========================  ================  ===================================================
+``signoff/itic.toml``      SIGNOFF PASS      30 passed; faults 12 of 12 (``rate_wraps`` among
+                                             them), record 18 of 18; ended 07:40
+``itic_eco1.toml``         SIGNOFF PASS      31 passed; frozen 7 of 7, goals 8 of 8, faults 3
+                                             of 3, record 18 of 18; ended 08:25
+``itic_1100.toml``         SIGNOFF PASS      31 passed; frozen 4 of 4, goals 5 of 5, faults 1
+                                             of 1, record 19 of 19; ended 07:24
+=========================  ================  ===================================================
+
+Each report.json says ``"release": true`` and version 1.6d. The verdict
+lines are in ``runs/signoff-clean-6.txt``.
+
+=================================  ===============  ===============  ===============
+figure (sign-off, clean-6)         1.0              1.1              1.2
+=================================  ===============  ===============  ===============
+line / branch coverage             98.78 / 97.80 %  99.03 / 98.37 %  99.03 / 98.37 %
+mutants, all / control             30/30, 20/20     30/30, 20/20     30/30, 20/20
+setup slack SS / hold slack FF     +24.8 / +6.8 ps  +24.6 / +6.9 ps  +21.8 / +9.1 ps
+power, workload (estimate)         60.85 mW         60.88 mW         64.58 mW
+=================================  ===============  ===============  ===============
+
+The coverage of 1.0 is that of the clip case's change (T8 in
+``doc/design_review.rst``), and equals what ``signoff run --only coverage``
+gave on it before the run: 810 of 820 lines and 355 of 363 branches.
+
+Record runs
+-----------
+
+The record runs of the three configurations on commit 0dd142e had not
+ended when this record was committed.
