@@ -351,27 +351,30 @@ so that they share the 15 cores, and prints the time of each
 (``scripts/ci_parts.sh``). The phase runs follow the early sign-off in the
 base and grade parts.
 
-=========  ===============================================  =======  =====  =====  ======
-part       contents                                         threads  run 1  run 2  run 3
-=========  ===============================================  =======  =====  =====  ======
-ci-bench   lock, design, bench, coverage and mutants of     5        796 s  878 s  1670 s
+=========  ===============================================  =======  =====  =====  ======  ======
+part       contents                                         threads  run 1  run 2  run 3   run 4
+=========  ===============================================  =======  =====  =====  ======  ======
+ci-bench   lock, design, bench, coverage and mutants of     5        796 s  878 s  1670 s  1746 s
            ``signoff/itic.toml``
-ci-base    synthesis and placement of 1.0, the layout and   4        225 s  251 s  1021 s
+ci-base    synthesis and placement of 1.0, the layout and   4        225 s  251 s  1021 s  846 s
            SLVT checks, the placed-netlist proof, the
            early sign-off, ``make phase-runs``
-ci-grade   the same for the 1.2 grade, with ``make          4        236 s  262 s  1480 s
+ci-grade   the same for the 1.2 grade, with ``make          4        236 s  262 s  1480 s  1440 s
            eco-phase-runs``
-ci-eco     lock, design and bench of release 1.1            2        542 s  630 s  1525 s
-=========  ===============================================  =======  =====  =====  ======
+ci-eco     lock, design and bench of release 1.1            2        542 s  630 s  1525 s  1523 s
+=========  ===============================================  =======  =====  =====  ======  ======
 
 Every run was ``.ci/run`` from a fresh clone with an empty HOME. Run 1, on
 commit f85d7f4, took 805 s in all beside a sign-off run of the grade. Run 2,
 on commit 87a645a, took 887 s (14.8 minutes) with the machine otherwise
-idle. Run 3, on commit 6dd5610, whose build and CI files are those of the
-last commit, passed in 1,670 s (27.8 minutes), above the aim of 20 minutes.
-It ran at the lowest priority while three sign-off runs of five threads each
-used the machine, so it does not show the time on an idle machine, which was
-not measured for this commit. Runs 1 and 2 had neither the phase runs nor
-the larger testbench, whose build now takes about 7 minutes at four jobs.
-The serial CI of release 1.1 took 56 minutes. The bench part sets the time,
-and most of it is the mutants.
+idle. Run 3, on commit 6dd5610, passed in 1,670 s (27.8 minutes) at the
+lowest priority while three sign-off runs of five threads each used the
+machine. Run 4, on commit 0dd142e, whose testbench, build and CI files are
+those of the last commit (later commits change only documents and run
+records), passed in 1,759 s (29.3 minutes) beside three record runs of
+sign-off at three threads each; it is above the aim of 20 minutes. The time
+on an idle machine was not measured for this testbench. Runs 1 and 2 had
+neither the phase runs nor the larger testbench, whose build takes about 7
+minutes at four jobs on an idle machine and 15 to 25 minutes beside
+sign-off runs. The serial CI of release 1.1 took 56 minutes. The bench part
+sets the time, and most of it is the mutants.
