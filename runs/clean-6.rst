@@ -13,9 +13,10 @@ at 08:25 with exit status 0, after 3 hours and 14 minutes.
 From 06:23 the record run of itic_1100 shared the machine, and from 07:15
 and 07:36 those of itic and itic_eco1 (``signoff run --record`` in the
 working tree, at nice 5). At 07:38, with under 5 GB of memory left while the
-planted faults of the release runs built their testbenches, a guard stopped
-the three record runs; the release runs went on. The record runs were
-started again from 07:52 (``runs/signoff.csv``, section Record runs below).
+planted faults of the release runs built their testbenches, a memory guard
+(a shell loop outside the repository) stopped the three record runs; the
+release runs went on. The record runs were
+started again from 07:52 (section Record runs below).
 
 Rebuilt files
 -------------
@@ -73,5 +74,13 @@ gave on it before the run: 810 of 820 lines and 355 of 363 branches.
 Record runs
 -----------
 
-The record runs of the three configurations on commit 0dd142e had not
-ended when this record was committed.
+The record runs of the three configurations on commit 0dd142e (``signoff
+run NAME.toml -j 3 --record``, at nice 5, in the working tree) were started
+again at 07:52 (itic, itic_1100) and 08:05 (itic_eco1), and stopped by hand
+at 09:57, before they ended, so that the work could land within the
+session. By then every check they had reached had passed: itic had passed 28
+checks and was in its planted faults (3 of 12 done, each failing its run),
+itic_1100 had passed 20 checks and itic_eco1 15. No record was written, so ``runs/signoff.csv``
+keeps the rows of commit 5eff31c (itic, itic_eco1) and of grade-1
+(itic_1100). The record check of each release run compared its figures
+with those rows and passed (18, 18 and 19 of 19 items).
