@@ -1,6 +1,13 @@
 include = "signoff/itic_1100.limits.toml"
 name = "itic_1100"
 design = "grade/design.json"
+# Every tool time-out of the run, three times its default. In the record
+# runs of 0dd142e, three sign-off runs side by side, the rtl check of itic
+# and itic_1100 needed 67 and 121 minutes for its first comparison, then
+# compared again with its SAT solver held to 100 conflicts instead of 3,000,
+# and failed with 1,204 registers unpaired. Alone, the same check of itic
+# passed in 9 minutes at 3,000 conflicts (runs/clean-6.rst, Record runs).
+patience = 3
 
 # Release 1.2: release 1.1 laid out again for a 1,100 MHz read clock
 [files]

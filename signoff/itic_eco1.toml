@@ -1,6 +1,13 @@
 include = "signoff/itic.limits.toml"
 name = "itic_eco1"
 design = "eco/design.json"
+# Every tool time-out of the run, three times its default. In the record
+# runs of 0dd142e, three sign-off runs side by side, the rtl check of itic
+# and itic_1100 needed 67 and 121 minutes for its first comparison, then
+# compared again with its SAT solver held to 100 conflicts instead of 3,000,
+# and failed with 1,204 registers unpaired. Alone, the same check of itic
+# passed in 9 minutes at 3,000 conflicts (runs/clean-6.rst, Record runs).
+patience = 3
 
 # Release 1.1: the saturation count, as an ECO on the routed release 1.0
 [files]
