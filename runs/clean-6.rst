@@ -74,13 +74,47 @@ gave on it before the run: 810 of 820 lines and 355 of 363 branches.
 Record runs
 -----------
 
-The record runs of the three configurations on commit 0dd142e (``signoff
-run NAME.toml -j 3 --record``, at nice 5, in the working tree) were started
-again at 07:52 (itic, itic_1100) and 08:05 (itic_eco1), and stopped by hand
-at 09:57, before they ended, so that the work could land within the
-session. By then every check they had reached had passed: itic had passed 28
-checks and was in its planted faults (3 of 12 done, each failing its run),
-itic_1100 had passed 20 checks and itic_eco1 15. No record was written, so ``runs/signoff.csv``
-keeps the rows of commit 5eff31c (itic, itic_eco1) and of grade-1
-(itic_1100). The record check of each release run compared its figures
-with those rows and passed (18, 18 and 19 of 19 items).
+First attempt. The record runs of the three configurations on commit
+0dd142e (``signoff run NAME.toml -j 3 --record``, at nice 5, in the working
+tree) were started again at 07:52 (itic, itic_1100) and 08:05 (itic_eco1),
+and stopped by hand at 09:57, before they ended, so that the work could land
+within the session. By then every check they had reached had passed.
+
+Second attempt, on commit 7a71786 (the testbench, cases and configurations
+of 0dd142e), alone on the machine: ``signoff run NAME.toml -j 4 --record``
+for the three side by side from 11:31.
+
+* itic_eco1: SIGNOFF PASS, 30 passed (rtl 7 of 7, faults 3 of 3, mutants,
+  coverage, bench 16 of 16, gatesim 24 of 24); it wrote its 16 figures.
+* itic: SIGNOFF FAIL, 28 passed, failed rtl (5 of 6 items: 720 of 10,033
+  registers' next states differ, 1,204 registers of each side unpaired,
+  ``u_out.sum[*]`` of the RTL against ``u_lo.u_fir.partial[*]`` of the
+  netlist). itic_1100: SIGNOFF FAIL, 29 passed, failed rtl alike (736 of
+  10,065 registers, 1,204 unpaired).
+* The check's folder showed why. Its first comparison ran from 11:33 to
+  12:40 (itic) and from 11:35 to 13:36 (itic_1100). The check then read the
+  RTL a second time, optimised, and ran its SAT sweep at 100 conflicts
+  (``&fraig -x -C 100``) where every passing run, clean-6's included, ran it
+  at 3,000; that second comparison paired the registers wrongly.
+* ``signoff run signoff/itic.toml --only rtl -j 3`` in the same tree and
+  build folder from 13:00, beside the record runs' later checks, passed 7 of
+  7 items in 527 s at 3,000 conflicts, with the same 1,453 points resting on
+  random cycles as clean-6.
+* Both fails wrote their figures to ``runs/signoff.csv`` all the same (only
+  itic_1100's power estimate moved, by 0.05 mW); those rows were not kept.
+
+The three configurations now set ``patience = 3``, which multiplies every
+tool time-out of a run (commit abee398); no bar or item changes.
+
+Third attempt, on commit abee398, from 13:50, beside the end of itic_eco1's
+second attempt: ``signoff run NAME.toml -j 4 --record`` for itic and
+itic_1100.
+
+* itic: SIGNOFF PASS, 29 passed (rtl 7 of 7 at 3,000 conflicts after 84
+  minutes, faults 12 of 12, mutants, coverage, bench, gatesim); it wrote its
+  16 figures, equal to the rows of 5eff31c.
+* itic_1100: had passed 15 checks, none failed, and was building its
+  testbenches at 16:08, when the work landed; it was not waited for. Its
+  rows in ``runs/signoff.csv`` stay grade-1's.
+
+``runs/signoff-record-6.txt`` holds the verdict lines of the three.
