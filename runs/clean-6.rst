@@ -113,8 +113,8 @@ itic_1100.
 * itic: SIGNOFF PASS, 29 passed (rtl 7 of 7 at 3,000 conflicts after 84
   minutes, faults 12 of 12, mutants, coverage, bench, gatesim); it wrote its
   16 figures, equal to the rows of 5eff31c.
-* itic_1100: had passed 15 checks, none failed, and was building its
-  testbenches at 16:08, when the work landed; it was not waited for. Its
-  rows in ``runs/signoff.csv`` stay grade-1's.
+* itic_1100: SIGNOFF PASS, 30 passed (rtl 7 of 7 after 148 minutes,
+  faults 1 of 1), ended at 16:24; it wrote its 17 figures, equal to
+  grade-1's rows but the power estimate, 64.5754 mW against 64.5302.
 
 ``runs/signoff-record-6.txt`` holds the verdict lines of the three.

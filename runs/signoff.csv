@@ -26,7 +26,7 @@ itic_1100,exceptions,26
 itic_1100,hold_slack_ns,0.009118
 itic_1100,max_delays_ns,15.909
 itic_1100,period_ns,0.909
-itic_1100,power_mw,64.5302
+itic_1100,power_mw,64.5754
 itic_1100,samples_per_ns,4.40044
 itic_1100,setup_slack_ns,0.021781
 itic_1100,synth_cells,45057
