@@ -1,5 +1,5 @@
---- a/tb/itic_tb.sv	2026-12-23 04:48:54.858532076 +0000
-+++ b/tb/itic_tb.sv	2026-12-23 04:48:54.864262544 +0000
+--- a/tb/itic_tb.sv
++++ b/tb/itic_tb.sv
 @@ -24,6 +24,7 @@
    localparam logic [11:0] A_LO_OFFSET = 12'h1C0;
    localparam logic [11:0] A_LO_FREQ   = 12'h1C4;
@@ -515,7 +515,7 @@
    // run recopy: the copy taken again at a frame end waits for the prefetch
  
    localparam int SHORT_SET_LEN = 16;
-@@ -2668,7 +3058,7 @@
+@@ -2947,7 +3337,7 @@
      test = name;
      verbose = $test$plusargs("verbose");
      if (!$value$plusargs("cases=%s", case_dir))
@@ -524,7 +524,7 @@
      #0.01;
      $display("itic_tb: run %s, clk_rd %0.3f ns, HCLK %0.4f ns from %0.3f ns", test, period_ns, hclk_ns, hclk_phase_ns);
      check_phase_sweep();
-@@ -2687,12 +3077,20 @@
+@@ -2967,12 +3357,20 @@
          play_case("rdreset");
          case_mode = 1'b0;
          run_rdreset_sweep();

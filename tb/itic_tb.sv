@@ -2621,6 +2621,285 @@ module itic_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // run resetcross: read resets close together, and resets of both domains
+
+  // A fall of rst_rd_n within two cycles of its rise meets the reset
+  // synchronizer still set and only lengthens the reset, so the distances
+  // between two resets start at three cycles.
+  localparam int PAIR_FIRST = 3;
+  localparam int PAIR_LAST = 48;
+  localparam int POWERUP_LAST = 42;
+
+  // drive rst_rd_n a quarter cycle after the next clk_rd edge
+  task automatic set_reset_pin(input bit level);
+    @(posedge clk_rd);
+    #(period_ns * 0.25);
+    rst_rd_n = level;
+  endtask
+
+  task automatic reset_pulse(input int cycles);
+    set_reset_pin(1'b0);
+    repeat (cycles - 1) @(posedge clk_rd);
+    set_reset_pin(1'b1);
+  endtask
+
+  // RD_RESET set exactly once: cleared, it must stay clear
+  task automatic expect_rd_reset_once(input string what);
+    expect_read(A_STATUS, 32'h2, {what, ", RD_RESET"}, 32'h2);
+    expect_write(A_STATUS, 32'h2, {what, ", clear RD_RESET"});
+    expect_read(A_STATUS, 32'h0, {what, ", RD_RESET cleared"}, 32'h2);
+    repeat (16) @(posedge HCLK);
+    expect_read(A_STATUS, 32'h0, {what, ", RD_RESET stays cleared"}, 32'h2);
+  endtask
+
+  // A read reset held until RD_RESET has been read and cleared, then a
+  // second one at a distance from the release of the first
+  task automatic second_reset_trial(input int distance, input int cycles);
+    logic [31:0] status;
+    bit          released;
+    string       what;
+
+    what = $sformatf("second reset of %0d cycle(s) %0d cycles after the release", cycles, distance);
+
+    // hold the first reset while RD_RESET is read and cleared
+    set_reset_pin(1'b0);
+    poll_status(ST_RD_RESET, 1'b1, 64, {what, ", first reset"}, status);
+    expect_write(A_STATUS, 32'h2, {what, ", clear RD_RESET in the first reset"});
+    expect_read(A_STATUS, 32'h0, {what, ", RD_RESET cleared in the first reset"}, 32'h2);
+
+    // release, read STATUS, and reset again at the distance
+    released = 1'b0;
+    fork
+      begin
+        set_reset_pin(1'b1);
+        released = 1'b1;
+        repeat (distance - 1) @(posedge clk_rd);
+        reset_pulse(cycles);
+      end
+      begin
+        wait (released);
+        expect_read(A_STATUS, 32'h0, {what, ", RD_RESET after the release"}, 32'h2);
+      end
+    join
+    rd_wait(150);
+    expect_rd_reset_once(what);
+  endtask
+
+  // Power up, the fabric first, and reset the read domain again at a
+  // distance from its release. A negative distance leaves out the second
+  // reset, and RD_RESET must then stay 0.
+  task automatic powerup_reset_trial(input int distance, input int cycles);
+    string what;
+
+    if (distance < 0)
+      what = "power-up alone";
+    else
+      what = $sformatf("read reset of %0d cycle(s) %0d cycles after power-up", cycles, distance);
+    x_armed = 1'b0;
+    HRESETn = 1'b0;
+    rst_rd_n = 1'b0;
+    repeat (4) @(posedge HCLK);
+    HRESETn <= 1'b1;
+    repeat (4) @(posedge HCLK);
+    x_armed = 1'b1;
+    set_reset_pin(1'b1);
+    if (distance >= 0) begin
+      repeat (distance - 1) @(posedge clk_rd);
+      reset_pulse(cycles);
+    end
+    rd_wait(150);
+    if (distance < 0)
+      expect_read(A_STATUS, 32'h0, {what, ", RD_RESET"}, 32'h2);
+    else
+      expect_rd_reset_once(what);
+  endtask
+
+  // one-group frames on the capture role alone
+  task automatic short_frame_config(input string what);
+    expect_write(A_FRAME_LEN, 32'd1, {what, ", FRAME_LEN"});
+    expect_write(A_ROLE_LEN, 32'd1, {what, ", ROLE_LEN"});
+    expect_write(A_ROLE0, role_word(0, 1, 0, 0, 0, 1), {what, ", ROLE0"});
+    expect_write(A_CTRL, 32'h1, {what, ", RUN 1"});
+  endtask
+
+  // Power up and run an odd number of frames, so that both event toggles
+  // are 1, then take rst_rd_n from the stream driver
+  task automatic frames_before_resets(input int frames, input string what);
+    bring_up(1'b1);
+    start_directed();
+    short_frame_config(what);
+    rd_wait(32);
+    for (int i = 0; i < frames; i++)
+      run_frame(1, 1'b0, 1'b0, $sformatf("%s, frame %0d", what, i + 1));
+    expect_events(frames, frames, {what, ", EVENTS before the resets"});
+    rd_wait(40);
+    driver_reset = 1'b0;
+  endtask
+
+  // No count from the resets, and exactly one for a real frame after them
+  task automatic frame_after_resets(input string what);
+    rd_wait(200);
+    expect_events(0, 0, {what, ", EVENTS after the resets"});
+    @(posedge clk_rd);
+    #(period_ns * 0.25);
+    driver_reset = 1'b1;
+    expect_write(A_STATUS, 32'h2, {what, ", clear RD_RESET"});
+    short_frame_config({what, ", again"});
+    rd_wait(32);
+    run_frame(1, 1'b0, 1'b0, {what, ", frame after the resets"});
+    expect_events(1, 1, {what, ", EVENTS after one more frame"});
+  endtask
+
+  // fabric reset, then a read reset that starts after HRESETn rises
+  task automatic fabric_then_read_trial(input int frames, input real delay_ns, input int cycles);
+    string what;
+
+    what = $sformatf("read reset of %0d cycles %0.1f ns after HRESETn rose, %0d frame(s)",
+                     cycles, delay_ns, frames);
+    frames_before_resets(frames, what);
+    fabric_reset_pulse(5);
+    #(delay_ns);
+    rst_rd_n = 1'b0;
+    #(period_ns * cycles);
+    rst_rd_n = 1'b1;
+    frame_after_resets(what);
+  endtask
+
+  // Read reset, then a fabric reset across a single HCLK edge inside it
+  task automatic read_then_fabric_trial(input int frames, input int lead, input real shift, input int rise);
+    string what;
+
+    what = $sformatf("fabric reset %0.2f cycles into a read reset that ends %0d cycles after it, %0d frame(s)",
+                     lead + shift, rise, frames);
+    frames_before_resets(frames, what);
+    set_reset_pin(1'b0);
+    repeat (lead) @(posedge clk_rd);
+    #(period_ns * shift);
+    HRESETn = 1'b0;
+    @(posedge HCLK);
+    #0.1;
+    HRESETn = 1'b1;
+    repeat (rise) @(posedge clk_rd);
+    #(period_ns * 0.25);
+    rst_rd_n = 1'b1;
+    frame_after_resets(what);
+  endtask
+
+  // Configure and set RUN as soon as the fabric takes it after a fabric
+  // reset, and send a frame as soon as the read domain can take it. The
+  // synchronized ACTIVE resets to 1, so the writes wait for ACTIVE 0. The sync
+  // goes twelve cycles after the CTRL write, as the copy and the arm take
+  // about ten (see the specification, Frame start).
+  task automatic run_after_fabric_reset();
+    logic [31:0] status;
+    string       what;
+
+    what = "RUN 1 at once after a fabric reset";
+    frames_before_resets(1, what);
+    driver_reset = 1'b1;
+    fabric_reset_pulse(3);
+    poll_status(ST_ACTIVE, 1'b0, 16, {what, ", ACTIVE after the fabric reset"}, status);
+    set_xfer(0, 1'b1, A_FRAME_LEN, 32'd1);
+    set_xfer(1, 1'b1, A_ROLE_LEN, 32'd1);
+    set_xfer(2, 1'b1, A_ROLE0, role_word(0, 1, 0, 0, 0, 1));
+    set_xfer(3, 1'b1, A_CTRL, 32'h1);
+    ahb_exec(4);
+    push_idle(12);
+    push_frame(1, 1'b0, 1'b0);
+    for (int i = 0; i < 4; i++)
+      void'(write_ok(i, what));
+    wait_stream_drained();
+    wait_frame_counted(32'h0, 200, {what, ", frame"});
+    settle_events();
+    expect_events(1, 1, {what, ", EVENTS"});
+  endtask
+
+  // report how many trials of a group found a mismatch
+  int group_trials = 0;
+  int group_failed = 0;
+  int group_errors = 0;
+
+  task automatic start_group(input string what);
+    $display("itic_tb: resetcross %s", what);
+    group_trials = 0;
+    group_failed = 0;
+  endtask
+
+  function automatic void mark_trial();
+    group_trials++;
+    if (errors != group_errors)
+      group_failed++;
+    group_errors = errors;
+  endfunction
+
+  function automatic void end_group();
+    $display("itic_tb: resetcross %0d of %0d trials with a mismatch", group_failed, group_trials);
+  endfunction
+
+  task automatic run_resetcross();
+    int trial;
+
+    // second read reset after the first one's release
+    watchdog_ns = 1000000.0;
+    bring_up(1'b1);
+    driver_reset = 1'b0;
+    rd_wait(150);
+    group_errors = errors;
+    for (int cycles = 1; cycles <= 2; cycles++) begin
+      start_group($sformatf("second read reset of %0d cycle(s), %0d to %0d cycles after the release",
+                            cycles, PAIR_FIRST, PAIR_LAST));
+      for (int distance = PAIR_FIRST; distance <= PAIR_LAST; distance++) begin
+        second_reset_trial(distance, cycles);
+        mark_trial();
+      end
+      end_group();
+    end
+
+    // read reset soon after power-up
+    start_group($sformatf("read reset %0d to %0d cycles after power-up, and power-up alone",
+                          PAIR_FIRST, POWERUP_LAST));
+    powerup_reset_trial(-1, 0);
+    mark_trial();
+    for (int cycles = 1; cycles <= 2; cycles++) begin
+      for (int distance = PAIR_FIRST; distance <= POWERUP_LAST; distance++) begin
+        powerup_reset_trial(distance, cycles);
+        mark_trial();
+      end
+    end
+    end_group();
+
+    // read reset just after a fabric reset
+    start_group("read reset 0 to 8 ns after a fabric reset");
+    trial = 0;
+    for (int step = 0; step <= 16; step++) begin
+      for (int cycles = 2; cycles <= 5; cycles++) begin
+        fabric_then_read_trial(trial % 2 == 0 ? 1 : 3, 0.5 * step, cycles);
+        mark_trial();
+        trial++;
+      end
+    end
+    end_group();
+
+    // fabric reset inside a read reset
+    start_group("fabric reset inside a read reset");
+    for (int lead = 2; lead <= 11; lead++) begin
+      for (int half = 0; half < 2; half++) begin
+        read_then_fabric_trial(trial % 2 == 0 ? 1 : 3, lead, 0.5 * half, 10);
+        mark_trial();
+        read_then_fabric_trial(trial % 2 == 0 ? 3 : 1, lead, 0.5 * half, 50);
+        mark_trial();
+        trial++;
+      end
+    end
+    end_group();
+
+    start_group("RUN 1 at once after a fabric reset");
+    run_after_fabric_reset();
+    mark_trial();
+    end_group();
+  endtask
+
+  // ------------------------------------------------------------------
   // run xcheck: no unknown control output after reset
 
   task automatic run_xcheck();
@@ -2677,6 +2956,7 @@ module itic_tb;
       "ahb":           run_ahb();
       "fabreset":      run_fabreset();
       "xcheck":        run_xcheck();
+      "resetcross":    run_resetcross();
       "handshake": begin
         run_runpair();
         run_abort();

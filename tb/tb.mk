@@ -70,8 +70,37 @@ sram-reads:
 PHASE_PERIODS := 1.0 0.909
 PHASE_STARTS := 0.37 1.11 2.62 3.88
 PHASE_JOBS := 4
+PHASE_DESIGN := design.json
 
 .PHONY: phase-runs
 phase-runs: $(TB_DIR)/obj/$(TB_TOP)
-	python3 -B scripts/phase_runs.py --bench $< --design design.json --periods $(PHASE_PERIODS) \
+	python3 -B scripts/phase_runs.py --bench $< --design $(PHASE_DESIGN) --periods $(PHASE_PERIODS) \
 	  --phases $(PHASE_STARTS) --logs $(TB_DIR)/phases --jobs $(PHASE_JOBS)
+
+# Snapshot bank through a read reset that reaches the handshake flip-flops
+# at different edges. The check forces flip-flops inside the design, so it
+# has a top of its own and stays out of the sign-off testbench.
+SKEW_DIR = $(TB_DIR)-skew
+SKEW_TOP := itic_reset_skew
+SKEW_PERIODS := 1.0 0.909
+
+$(SKEW_DIR)/obj/$(SKEW_TOP): tb/itic_reset_skew.sv $(TB_RTL) $(TB_MODELS) design.json
+	@mkdir -p $(SKEW_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --build-jobs 4 \
+	  --top-module $(SKEW_TOP) -Mdir $(SKEW_DIR)/obj -o $(SKEW_TOP) \
+	  $(TB_MODELS) $(TB_RTL) tb/itic_reset_skew.sv > $(SKEW_DIR)/build.log 2>&1 \
+	  || { tail -20 $(SKEW_DIR)/build.log; exit 1; }
+
+.PHONY: reset-skew
+reset-skew: $(SKEW_DIR)/obj/$(SKEW_TOP)
+	@status=0; \
+	for period in $(SKEW_PERIODS); do \
+	  log=$(SKEW_DIR)/period_ns=$$period.log; \
+	  $< +period_ns=$$period > $$log 2>&1 || status=1; \
+	  grep -E "^MISMATCH" $$log | head -4; \
+	  verdict=$$(grep -E "^reset-skew: (PASS|FAIL)$$" $$log | tail -1); \
+	  echo "reset-skew: at $$period ns: $${verdict:-no verdict} ($$(grep -E 'comparisons' $$log))"; \
+	  [ "$$verdict" = "reset-skew: PASS" ] || status=1; \
+	done; \
+	[ $$status -eq 0 ] && echo "reset-skew: PASS" || echo "reset-skew: FAIL"; \
+	exit $$status
