@@ -14,7 +14,7 @@ help:
 	@echo "make model-loop   tracking-loop figures from the reference model"
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make bench        testbench runs on the RTL (Verilator)"
-	@echo "make phase-runs   every run at 1.0 and 0.909 ns and four HCLK start phases; eco-phase-runs for 1.1"
+	@echo "make phase-runs   every run at 1.0 and 0.909 ns and four HCLK start phases; eco- and g1100- for 1.1 and 1.2"
 	@echo "make sram-reads   every run again with the check of the SRAM reads"
 	@echo "make xcheck       four-state run: no unknown control output after reset"
 	@echo "make synth        synthesis; make equiv proves the netlist against the RTL"
@@ -66,7 +66,7 @@ ci-grade:
 	$(MAKE) g1100-synth g1100-place g1100-check-layout g1100-check-layout-bad g1100-slvt-share g1100-equiv-placed \
 	  SYNTH_THREADS=$(CI_THREADS) PNR_THREADS=$(CI_THREADS)
 	$(MAKE) ci-early-1100
-	$(MAKE) eco-phase-runs
+	$(MAKE) g1100-phase-runs
 
 # The patches of release 1.1 apply, and its testbench passes on the copy
 ci-eco:

@@ -71,8 +71,7 @@ eco-bench: $(ECO_TB_DIR)/obj/$(TB_TOP)
 	echo "eco-bench: $$failed run(s) failed, logs in $(ECO_TB_DIR)"; \
 	[ $$failed -eq 0 ]
 
-# The phase runs of make phase-runs on the patched copy, which the speed
-# grade shares
+# The phase runs of make phase-runs on the patched copy
 .PHONY: eco-phase-runs
 eco-phase-runs: $(ECO_TB_DIR)/obj/$(TB_TOP)
 	python3 -B scripts/phase_runs.py --bench $< --design eco/design.json --periods $(PHASE_PERIODS) \

@@ -14,7 +14,7 @@
     "build/eco/src/rtl/itic_ctrl.sv",
     "build/eco/src/rtl/itic_nbuf.sv",
     "build/eco/src/rtl/itic_out.sv",
-    "build/eco/src/rtl/itic_cdc.sv",
+    "grade/rtl/itic_cdc.sv",
     "build/eco/src/rtl/itic_regs.sv",
     "build/eco/src/rtl/itic_ahb.sv",
     "build/eco/src/rtl/itic.sv"
@@ -66,7 +66,8 @@
       "+test=reconfig",
       "+test=ahb",
       "+test=fabreset",
-      "+test=handshake"
+      "+test=handshake",
+      "+test=resetcross"
     ]
   },
   "spec": "build/eco/src/doc/spec.rst",

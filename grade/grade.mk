@@ -12,13 +12,14 @@ GRADE_RESULTS := $(GRADE_DIR)/pnr/results/asap7/itic/base
 GRADE_FINAL = $(shell cat $(GRADE_DIR)/pnr/final.source 2>/dev/null || echo $(GRADE_RESULTS))
 
 # Every rule of release 1.0 runs for the grade as g1100-RULE, on the release
-# 1.1 sources with the grade's constraints, settings and folders
+# 1.1 sources with the grade's crossing module, constraints, settings and
+# folders
 GRADE_VARS = SYNTH_DIR=$(GRADE_DIR)/syn SYNTH_SDC=$(GRADE_SDC) SYNTH_EFFORT=$(GRADE_SYNTH_EFFORT) RTL_FILES="$(GRADE_RTL)" \
   LAYOUT_DIR=$(GRADE_DIR)/pnr FLOW_CONFIG=grade/config.mk PNR_SDC=$(GRADE_SDC) \
   PNR_NETLIST=$(GRADE_DIR)/syn/itic.synth.v SCAN_DIR=$(GRADE_DIR)/scan \
   HANDOFF_DIR=$(GRADE_HANDOFF) VIEWS_DIR=$(GRADE_HANDOFF) VIEWS_CHECK_DIR=$(GRADE_DIR)/views-check \
   TB_DIR=$(GRADE_DIR)/tb TB_RTL="$(GRADE_RTL)" TB_SOURCES="$(GRADE_TB)" TB_PERIOD_NS=$(GRADE_PERIOD_NS) \
-  FAULT_DIR=$(GRADE_DIR)/faults
+  FAULT_DIR=$(GRADE_DIR)/faults PHASE_DESIGN=grade/design.json
 
 g1100-%: eco-src
 	$(MAKE) --no-print-directory $(GRADE_VARS) $*
@@ -26,7 +27,8 @@ g1100-%: eco-src
 # Own checks of the grade
 OWN_CHECKS_1100 := loops-1100 loops-1100-bad g1100-xcheck g1100-check-layout g1100-check-layout-bad \
   slvt-1100 slvt-1100-bad g1100-clocks g1100-scan-shift g1100-scan-shift-bad \
-  g1100-check-views g1100-check-views-bad views-1100-lef g1100-equiv g1100-equiv-placed equiv-1100-routed
+  g1100-check-views g1100-check-views-bad views-1100-lef g1100-equiv g1100-equiv-placed equiv-1100-routed \
+  g1100-phase-runs g1100-reset-skew
 
 .PHONY: own-checks-1100 loops-1100 loops-1100-bad slvt-1100 slvt-1100-bad views-1100-lef equiv-1100-routed
 
@@ -72,7 +74,7 @@ views-1100-lef: $(GRADE_HANDOFF)/itic.lef $(HANDOFF_DIR)/itic.lef
 $(GRADE_HANDOFF)/itic.lef:
 	$(MAKE) --no-print-directory g1100-handoff
 
-# The routed netlist against the release 1.1 RTL
+# The routed netlist against the grade's RTL
 equiv-1100-routed: $(GRADE_DIR)/pnr/final.def
 	$(MAKE) --no-print-directory g1100-equiv-placed PLACED_ODB=$(GRADE_FINAL)/6_final.odb \
 	  EQUIV_PLACED_DIR=$(GRADE_DIR)/pnr/equiv-routed

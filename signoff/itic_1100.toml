@@ -56,8 +56,8 @@ reason = "no register field holds these bits, and single transfers need only HTR
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.ack_rd", "u_cdc.end_toggle", "u_cdc.flag_ack", "u_cdc.rd_flag", "u_cdc.start_toggle", "u_ctrl.active", "u_regs.run", "u_regs.abort", "u_regs.snap_req"]
-reason = "levels and toggles that change once per handshake or frame: RUN, ABORT, ACTIVE, the snapshot request and acknowledge, the frame events and the read-reset flag with its acknowledge"
+from = ["u_cdc.ack_rd", "u_cdc.count_en", "u_cdc.event_toggle", "u_cdc.flag_ack", "u_cdc.rd_flag", "u_cdc.u_fab_reset_sync.q", "u_ctrl.active", "u_regs.run", "u_regs.abort", "u_regs.snap_req"]
+reason = "levels and toggles that change once per handshake, frame or reset: RUN, ABORT, ACTIVE, the snapshot request and acknowledge, the frame and read-reset events, the read-reset flag with its acknowledge, and the fabric reset seen in the read domain with the counting enable that answers it"
 
 [[crossing]]
 scheme = "reset"
@@ -81,7 +81,7 @@ reason = "test_mode bypasses the reset synchronizers so that the tester controls
 [[crossing]]
 scheme = "reset"
 from = ["u_rst_fab.stage2"]
-reason = "the fabric's synchronized reset, synchronized again into the read domain so that the event toggles clear only while both domains are in reset"
+reason = "the fabric's synchronized reset, synchronized again into the read domain, where it clears the event toggles; the fabric counts events again only after its end has come back"
 
 [[crossing]]
 scheme = "qualified"
