@@ -132,14 +132,17 @@ model-loop`` at NTAPS 14, which applies the bounds of the loop figures in
        also clears an odd frame-end toggle and makes a false frame end, and a
        fabric reset makes a false edge from a toggle level of 1.
      - medium
-     - The read domain raises a flag in reset and holds it for 32 ``clk_rd``
-       cycles after release and until the fabric acknowledges it, so even a
-       1 ns reset is seen and reported as RD_RESET. An open request then ends
-       with SNAP_INVALID = 1. The event toggles are not cleared by a read
-       reset, only at power-up with both domains in reset, and the fabric's
-       edge detectors follow the synchronized levels through a fabric reset
-       and count only outside it, so no count is made or lost (interface,
-       Snapshot, Events and Resets).
+     - The read domain sees its reset through a synchronizer of its own and
+       steps a read-reset toggle once per reset, so even a 1 ns reset is
+       reported as RD_RESET, and an open request then ends with
+       SNAP_INVALID = 1. It also raises a flag in reset and holds it for 32
+       ``clk_rd`` cycles after release and until the fabric acknowledges it,
+       and no request is sent or completed while the flag is up. The event
+       toggles are not cleared by a read reset. They are cleared while the
+       read domain sees the fabric in reset, and the fabric counts again only
+       after the end of its reset has crossed there and back, so no count is
+       made and none after the reset end is lost (interface, Snapshot, Events
+       and Resets).
      - rdreset (its sweep part and its case), fabreset (snapshot check)
    * - L4
      - During a read reset only history entry 0 is clocked. Entries 1 to 31
@@ -251,14 +254,16 @@ model-loop`` at NTAPS 14, which applies the bounds of the loop figures in
        a frame end that did not happen, or acknowledges an open snapshot from
        a cleared bank.
      - medium
-     - The frame-event toggles are no longer cleared by a read-domain reset,
-       only at power-up when both domains are in reset, so a read reset makes
-       no edge on them. The snapshot bank has no reset, so a completed
-       snapshot stays readable. An open request ends with SNAP_INVALID
-       through the read-reset flag handshake. The acknowledge is still
-       cleared by the reset, and the fabric takes it two HCLK cycles behind
-       its synchronizer, so the flag always arrives first (interface, Events
-       and Snapshot).
+     - The frame-event toggles are not cleared by a read-domain reset, so a
+       read reset makes no edge on them, and frame events are taken only
+       outside a read reset. The snapshot bank has no reset, and its gate
+       enable is held low by the read reset itself and by the flag after it,
+       so it loads only when a request is answered and a completed snapshot
+       stays readable. An open request ends with SNAP_INVALID when the
+       read-reset toggle sets RD_RESET. The acknowledge is still cleared by
+       the reset, and the fabric takes it two HCLK cycles behind its
+       synchronizer, so the flag always arrives first (interface, Events and
+       Snapshot).
      - rdreset, whose sweep part moves read resets of 1 to 3 cycles across the
        HCLK phase
    * - P5

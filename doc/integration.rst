@@ -165,8 +165,7 @@ Bring the block up as follows, which is the sequence that the testbench uses
 in each run:
 
 #. Start ``clk_rd`` and ``HCLK`` with ``rst_rd_n`` and ``HRESETn`` low.
-#. Hold both resets low together for at least four ``HCLK`` cycles. The frame
-   event toggles clear only while both domains are in reset.
+#. Hold both resets low together for at least four ``HCLK`` cycles.
 #. Release ``HRESETn`` from a flip-flop on ``HCLK``. The AHB-Lite slave reads
    ``HRESETn`` directly to hold ``HREADYOUT`` high, so a release off the
    ``HCLK`` edge would reach the bus unsynchronized.
@@ -178,8 +177,8 @@ A transfer whose address phase falls in the first ``HCLK`` cycle after
 reset releases, so a write there has two wait states and a write one cycle
 later the usual one. The synchronized ACTIVE resets to 1, and configuration
 writes and RUN = 1 are refused with ERROR for about three ``HCLK`` cycles,
-until the real value has crossed. A read reset that overlaps a fabric reset
-does not set RD_RESET, so RD_RESET reads 0 after power-up.
+until the real value has crossed. RD_RESET reads 0 after power-up
+(:doc:`interface`, Resets).
 
 Either reset can also be asserted alone. :doc:`interface`, Resets, tables
 all cases, and the two that matter for integration are these.
@@ -206,8 +205,10 @@ all cases, and the two that matter for integration are these.
        LO_STALE) until its set has been captured again. Write 1 to RD_RESET
        to clear it, and request a new snapshot if the open one ended invalid.
    * - ``HRESETn`` alone
-     - The registers return to their reset values and RUN is 0. The read
-       domain finishes its current frame on the copy it holds and then stops.
+     - The registers return to their reset values, EVENTS clears and RUN is
+       0. The read domain finishes its current frame on the copy it holds and
+       then stops. EVENTS counts the frame's end only if the read domain makes
+       it after it has seen the fabric reset end.
        While ``HRESETn`` is low, ``HREADYOUT`` is 1 and a transfer in
        progress is abandoned with nothing written.
      - As at power-up. Read STATUS until ACTIVE is 0, write the
@@ -287,27 +288,34 @@ the testbench runs named in the table.
      - accept with a proven bound
      - A read reset clears the acknowledge and raises the flag at one edge.
        The two added stages make the flag arrive first, so no snapshot
-       completes during a read reset. The sweep part of the rdreset run
-       (resets of 1 to 3 cycles across the ``HCLK`` phase) and the fabreset
-       snapshot check show it.
-   * - frame start and end, read to fabric (``u_cdc.start_toggle``,
-       ``u_cdc.end_toggle``)
-     - one toggle each, ``itic_sync`` without reset and edge detector in
-       ``clk_fab``
+       completes while the fabric handles a read reset. The sweep part of the
+       rdreset run (resets of 1 to 3 cycles across the ``HCLK`` phase) and
+       the fabreset snapshot check show it.
+   * - frame start, frame end and read reset, read to fabric
+       (``u_cdc.event_toggle[0]``, ``[1]``, ``[2]``)
+     - one toggle each in ``clk_rd``, ``itic_sync`` without reset and edge
+       detector in ``clk_fab``
      - event carried by a toggle
      - accept
-     - Frames start about 76 ``clk_rd`` cycles apart at the least, so each level
-       lasts many ``HCLK`` periods. The toggles clear only with both domains
-       in reset, so a reset of one domain makes no false edge.
+     - Frames start about 76 ``clk_rd`` cycles apart at the least, so each
+       frame toggle level lasts many ``HCLK`` periods. The read-reset toggle
+       steps once per reset, three edges after ``rst_rd_n`` falls, and then
+       rests for eight ``clk_rd`` cycles, so each level lasts longer than one
+       ``HCLK`` period and a reset in the rest waits for its end. It steps
+       two ``clk_rd`` edges after the flag rises, so RD_RESET is never set
+       before the flag has crossed. A read reset does not touch the toggles. The resetcross run sweeps a second read reset across the
+       first one's flag.
    * - read-reset flag and its acknowledge (``u_cdc.rd_flag``,
        ``u_cdc.flag_ack``)
      - flag held 32 cycles after release and until the acknowledge returns,
        ``itic_sync`` each way
      - reset event stretched into a handshake
      - accept
-     - A read reset shorter than one ``HCLK`` period is still seen. The
-       flag's synchronizer has no reset, so a read reset that overlaps a
-       fabric reset is acknowledged without being reported.
+     - The flag marks the handling of a read reset (``rd_reset_busy`` in the
+       fabric), during which a new snapshot request waits and none
+       completes. A read reset shorter than one ``HCLK`` period is still
+       seen. The flag's synchronizer has no reset, so the handling of a read
+       reset that overlaps a fabric reset still ends.
    * - configuration copy, fabric to read (``u_regs.frame_len``,
        ``err_lag``, ``dec_lag``, ``gains``, ``role_len``, ``roles``,
        ``lock_thr``, ``role_restart``, ``tap_clear`` to ``u_cdc.copy_*``)
@@ -333,7 +341,11 @@ the testbench runs named in the table.
        read only while SNAP_VALID is 1
      - multi-bit data under a handshake
      - waive with evidence
-     - SNAP_VALID is set only from the synchronized acknowledge, after the
+     - The gate enable (``u_cdc.snap_load``) is held low by the read reset
+       itself and by the flag after it, so the bank loads only when the read
+       domain answers a request, also when the reset net reaches the request
+       synchronizer, the acknowledge and the flag at different edges.
+       SNAP_VALID is set only from the synchronized acknowledge, after the
        load, and the next request first sets SNAP_BUSY, which makes the
        words read 0. The bank holds still whenever it can be read, as the
        workload, roles and rdreset runs show.
@@ -344,12 +356,24 @@ the testbench runs named in the table.
      - Asynchronous assertion and release after two edges of the domain's
        clock is the structure that the class asks for. The synchronizer
        flip-flops are not scanned.
-   * - fabric reset into the read domain (``u_rst_fab.stage2``)
-     - ``itic_sync`` without reset in ``clk_rd``
-     - reset crossing
+   * - fabric reset into the read domain (``u_rst_fab.stage2`` to
+       ``u_cdc.u_fab_reset_sync``), and the counting enable back
+       (``u_cdc.u_fab_back_sync``, ``u_cdc.count_en`` to
+       ``u_cdc.u_count_en_sync``)
+     - ``itic_sync`` without reset in ``clk_rd``; back to ``clk_fab`` through
+       ``itic_sync`` and two more stages, then to ``clk_rd`` again through
+       ``itic_sync``
+     - reset crossing, with a handshake back
      - accept
-     - Synchronized in the destination. It only clears the event toggles
-       while the read domain is in reset too, which happens at power-up.
+     - While the read domain sees the fabric in reset, it clears the event
+       toggles and drops events. The fabric counts again only after the end
+       of its reset has crossed to the read domain and back. The two extra
+       stages cover a toggle cleared at the same edge that resolves one
+       ``HCLK`` cycle later, and the edge detectors follow the toggles in
+       every cycle, so the clear is never counted. Events made until the read
+       domain sees the counting enable wait in pending bits, so none after
+       the reset end is lost. The resetcross run resets the read domain
+       across the release of a fabric reset.
    * - ``HRESETn`` to ``HREADYOUT``
      - combinational, no flip-flop (no ``[[crossing]]`` entry, because no
        register captures it)
@@ -499,9 +523,10 @@ To end a frame that will not end by itself, abort it:
 
 #. Write CTRL = 0x8 (ABORT = 1, RUN = 0). The write is accepted also while
    ACTIVE is 1. A CTRL write with ABORT = 1 and RUN = 1 is refused with ERROR.
-#. Read STATUS until ACTIVE is 0, which takes at most about 80 ``clk_rd``
-   cycles after the write. ACTIVE reads 1 for four ``HCLK`` cycles after the
-   write, so that a frame which started just before the read domain saw ABORT
+#. Read STATUS until ACTIVE is 0, which takes at most 74 ``clk_rd`` cycles
+   and three ``HCLK`` cycles after the write ends (86 ns at 1.0 GHz), and one
+   ``HCLK`` cycle more in silicon. ACTIVE reads 1 for four ``HCLK`` cycles
+   after the write, so that a frame which started just before the read domain saw ABORT
    is not missed. The frame takes no further groups, drains for 70 cycles so
    that the errors of the groups already taken still adapt, and ends as usual.
    EVENTS counts its end, the role index steps and the configuration copy is
@@ -906,8 +931,13 @@ Release 1.2
 -----------
 
 Release 1.2 is release 1.1 with the read clock at 1,100 MHz (909 ps,
-4.4 GS/s). Its function, registers and ports are those of 1.1, and its
-outline, pins and pin order are those of 1.0, so it drops into the same slot.
+4.4 GS/s) and with the read-reset crossings repaired (``grade/rtl/itic_cdc.sv``
+in place of 1.1's ``itic_cdc``). Its registers and ports are those of 1.1,
+and its outline, pins and pin order are those of 1.0, so it drops into the
+same slot. Only 1.2 behaves as the crossing rows above say for the read-reset
+flag, the event toggles, the snapshot bank and the fabric reset. Releases
+1.0 and 1.1 keep the earlier crossings, with the three faults that the README
+lists under Known faults.
 Every port budget is unchanged in ns, so the read-domain budgets now leave
 the block 509 ps of the 909 ps period on the sample inputs (400 ps outside)
 and 409 ps on the error and decision inputs (500 ps outside). Give the block
@@ -950,7 +980,4 @@ The Liberty figures compare each arc's largest table value in the two views
 ``build/handoff-1100``, because every chain is new. Software that starts a
 frame and then polls STATUS.ACTIVE for 0 must first see it read 1, because
 ACTIVE reaches the fabric domain through a synchronizer and a poll in the
-first HCLK cycles after the sync can still read 0. At 909 ps the locked
-testbench does not wait for it in its run rdreset, which fails for that
-reason, and its run fabreset fails because it times a fabric reset against
-a frame that has already ended (``runs/grade-1.rst``).
+first HCLK cycles after the sync can still read 0.

@@ -49,9 +49,10 @@ offset   name          access  fields
 =======  ============  ======  ===========================================================
 0x000    ID            RO      [31:0] 0x49544943
 0x004    CTRL          RW      [0] RUN, [1] ROLE_RESTART, [2] TAP_CLEAR, [3] ABORT; reset 0
-0x008    STATUS        RO/W1C  [0] ACTIVE (synchronized; see `Abort`_), [1] RD_RESET (sticky, write 1
-                               to clear), [2] SNAP_BUSY, [3] SNAP_VALID, [4] SNAP_INVALID
-0x00C    EVENTS        RO      [15:0] frames started, [31:16] frames ended (both wrap)
+0x008    STATUS        RO/W1C  [0] ACTIVE (synchronized; see `Abort`_), [1] RD_RESET (set once
+                               for each read reset that does not overlap a fabric reset; write
+                               1 to clear), [2] SNAP_BUSY, [3] SNAP_VALID, [4] SNAP_INVALID
+0x00C    EVENTS        RO      [15:0] frames started, [31:16] frames ended (both wrap); reset 0
 0x010    FRAME_LEN     RW cfg  [13:0] groups per frame, 1 to 10,240; reset 10,240
 0x014    LAGS          RW cfg  [4:0] ERR_LAG, 0 to 24; [15:8] DEC_LAG; reset 0
 0x018    GAINS         RW cfg  [3:0] MU, [11:8] KP, [19:16] KI, [27:24] KC; reset in
@@ -63,7 +64,7 @@ offset   name          access  fields
 0x028    ROLE2         RW cfg  as ROLE0
 0x02C    ROLE3         RW cfg  as ROLE0
 0x030    LOCK_THR      RW cfg  [9:0] lock threshold on abs(kp); reset 16
-0x040    SNAP          WO      write 1 to [0] to request a snapshot
+0x040    SNAP          WO      write 1 to [0] to request a snapshot; reads 0
 0x100    UP_TAP0..15   RO      snapshot: upper side tap j at 0x100 + 4j, sign-extended
 0x140    UP_OFFSET     RO      snapshot: upper offset, sign-extended
 0x144    UP_FREQ       RO      snapshot: upper frequency, sign-extended
@@ -99,17 +100,19 @@ A write is refused when any of these holds:
 
 * the address is unmapped or read-only (ID, EVENTS, snapshot words), or HSIZE
   is not 2;
-* it writes a cfg register while RUN is 1 or the synchronized ACTIVE is 1;
-* it writes CTRL with RUN = 1 while the synchronized ACTIVE is 1, or with
-  RUN = 1 and ABORT = 1, or with RUN = 1 and ROLE_RESTART or TAP_CLEAR set
-  while RUN is already 1;
+* it writes a cfg register while RUN is 1 or ACTIVE as STATUS shows it (see
+  `Abort`_) is 1;
+* it writes CTRL with RUN = 1 while ACTIVE as STATUS shows it (see `Abort`_)
+  is 1, or with RUN = 1 and ABORT = 1, or with RUN = 1 and ROLE_RESTART or
+  TAP_CLEAR set while RUN is already 1;
 * a value is out of range: FRAME_LEN 0 or over 10,240, ERR_LAG over 24,
   ROLE_LEN 0 or over 4, a set number of 3;
 * a ROLEn entry names one set for two of its enabled roles;
 * it writes SNAP while a snapshot is open (SNAP_BUSY = 1).
 
 The wait state is there so that the check is registered: no path runs from
-HWDATA to HRESP.
+HWDATA to HRESP. A read returns every earlier write's value, also when its
+address phase meets that write's data phase.
 
 Run handshake
 -------------
@@ -149,7 +152,7 @@ ABORT ends a frame that will not end by itself, for example one whose
 decisions stopped before FRAME_LEN groups were captured. Without it such a
 frame stays active until a read-domain reset. ABORT is written with RUN = 0
 and keeps its value until the next accepted CTRL write. While the read domain
-sees it:
+sees it, from cycle k on:
 
 * no frame starts, and a sync counts as a missed sync;
 * an active frame takes no further groups, so later groups pass with both
@@ -158,7 +161,8 @@ sees it:
 * the frame's capture stops, and its neighbour set stays incomplete, so a
   later frame that reads that set runs with the side stale until the set has
   been captured again;
-* a frame that is already in its drain finishes the drain.
+* a frame that is already in its drain finishes the drain;
+* a frame that only waits for its decisions ends at edge k+2.
 
 The frame then ends as usual. EVENTS counts its end, the role index steps, and
 the configuration copy is dropped. Taps, loop states and the other sets are
@@ -169,8 +173,9 @@ not missed while its ACTIVE is still being synchronized.
 To abort:
 
 1. Write CTRL = 0x8 (ABORT = 1, RUN = 0).
-2. Read STATUS until ACTIVE is 0. This takes at most about 80 clk_rd cycles
-   after the write.
+2. Read STATUS until ACTIVE is 0. This takes at most 74 clk_rd cycles and
+   three HCLK cycles after the write ends (86 ns at 1.0 GHz), and one HCLK
+   cycle more in silicon.
 3. Change the configuration if needed, then write CTRL with RUN = 1 (ABORT =
    0), with TAP_CLEAR set if the taps should start again from 0.
 
@@ -179,40 +184,58 @@ A read-domain reset also ends the frame, and clears more (see `Resets`_).
 Snapshot
 --------
 
-Writing SNAP sets SNAP_BUSY. The read domain then loads all snapshot words at
-one edge and acknowledges; the fabric sets SNAP_VALID and clears SNAP_BUSY.
-Snapshot words read 0 while SNAP_BUSY is 1 or SNAP_VALID is 0. A request while
-one is open is refused with ERROR and leaves the open one alone. A write of
-SNAP with bit 0 clear is accepted and does nothing. If the read domain is reset
-while a request is open, the request ends with SNAP_INVALID = 1 and
-SNAP_VALID = 0. A completed snapshot stays readable through a read-domain
-reset, because the bank has no reset. The read domain holds its reset flag for
-32 clk_rd cycles after release and until the fabric acknowledges it, and a
-SNAP written while the fabric is still handling a read reset is sent when that
-handling ends. A read reset that overlaps a fabric reset does not set
-RD_RESET, so RD_RESET reads 0 after power-up.
+Writing SNAP sets SNAP_BUSY and clears SNAP_VALID and SNAP_INVALID. The read
+domain then loads all snapshot words at one edge and acknowledges, and the
+fabric sets SNAP_VALID and clears SNAP_BUSY. Snapshot words read 0 while
+SNAP_BUSY is 1 or SNAP_VALID is 0. A request while one is open is refused with
+ERROR and leaves the open one alone. A write of SNAP with bit 0 clear is
+accepted and does nothing while no snapshot is open.
+
+The snapshot bank has no reset, and it loads only when the read domain
+answers a request. Its clock gate is held shut during a read-domain reset, so
+a completed snapshot stays readable, unchanged, through any read reset.
+
+A read reset raises a flag in the read domain, which holds it until 32 clk_rd
+cycles after release and until the fabric acknowledges it. While the flag is
+up, the fabric is handling the read reset, and a SNAP written then waits and
+is sent when that handling ends. When it is sent is free, and it then
+completes as any request does. An open or waiting request ends with
+SNAP_INVALID = 1 and SNAP_VALID = 0 when a read reset sets RD_RESET. A request
+written after a read reset has asserted and before RD_RESET is set also ends
+with SNAP_INVALID.
 
 Events
 ------
 
-EVENTS counts frame starts and frame ends in the fabric domain. Each is carried
-by a toggle in the read domain, which only a power-up reset of both domains
-clears. A reset of one domain alone therefore neither makes nor loses a count:
-the fabric's edge detectors load the synchronized levels when the fabric leaves
-reset, and a read-domain reset leaves the toggles as they are. A frame that a
-read-domain reset cuts short has its start counted and no end.
+EVENTS counts frame starts and frame ends in the fabric domain. The read
+domain steps a toggle of its own for each frame start, each frame end and each
+read-domain reset (``u_cdc.event_toggle[0]``, ``[1]`` and ``[2]``), and the
+fabric counts, or sets RD_RESET, when it sees the toggle change. Frame events
+are taken only outside a read reset, so a frame that a read-domain reset cuts
+short has its start counted and no end. Apart from a fabric reset, which
+clears EVENTS, a reset of one domain alone neither makes nor loses a count,
+because a read-domain reset leaves the toggles as they are.
 
-ACTIVE and the two toggles cross to HCLK on separate two-flop synchronizers.
+After a fabric reset, EVENTS counts every start and end that the read domain
+makes after it has seen the fabric reset end, and none before. While the read
+domain sees the fabric in reset, it clears the toggles and drops its events.
+The fabric counts again only when the end of its reset has crossed to the
+read domain and back, and its edge detectors follow the synchronized toggles
+in every cycle, so the clear is never counted. Events that the read domain
+makes before it sees the fabric counting again wait in pending bits and are
+counted then. A frame start after a fabric reset is therefore never lost.
+
+ACTIVE and the frame toggles cross to HCLK on separate two-flop synchronizers.
 STATUS.ACTIVE is read straight from its synchronizer, and each count steps at
 the HCLK edge after its synchronized toggle has changed. A read returns the
-registers as they stand in its address phase, so it returns a new value when
-its address phase ends at the HCLK edge given below or later. The master takes
-that value one HCLK cycle later, at the end of the data phase. Edges are
-counted from the sync edge, the clk_rd edge that takes a frame's sync group at
-``smp_in``, or from the frame end edge, the clk_rd edge at which ACTIVE falls
-in the read domain (see :doc:`spec`, Frame end). ACTIVE rises and the start
-toggle steps one clk_rd cycle after the sync edge. Times are from the clk_rd
-edge to the HCLK edge, in HCLK cycles of 4 ns.
+registers as they stand at the end of its address phase, so it returns a new
+value when its address phase ends at the HCLK edge given below or later. The
+master takes that value one HCLK cycle later, at the end of the data phase.
+Edges are counted from the sync edge, the clk_rd edge that takes a frame's
+sync group at ``smp_in``, or from the frame end edge, the clk_rd edge at which
+ACTIVE falls in the read domain (see :doc:`spec`, Frame end). ACTIVE rises and
+the start toggle steps one clk_rd cycle after the sync edge. Times are from
+the clk_rd edge to the HCLK edge, in HCLK cycles of 4 ns.
 
 =============  ==============  ===========  =============  ===============
 new value      counted from    HCLK edge    clk_rd 1.0 ns  clk_rd 0.909 ns
@@ -273,6 +296,31 @@ sample in the first cycle after      Ignored; the first frame starts with a sync
 rst_rd_n rises                       configuration copy and prefetch.
 ===================================  =================================================================
 
+The read domain sees its own reset through a synchronizer and steps the
+read-reset toggle once, one edge after it sees the reset. The toggle crosses
+to HCLK through a synchronizer. A STATUS read therefore returns RD_RESET = 1
+when its address phase ends at the fourth HCLK edge after the third clk_rd
+edge that follows the fall of rst_rd_n, or later (14 to 19 ns at 1.0 GHz). In silicon each of the two synchronizers can add one edge
+of its clock. A reset of any length is reported once, also one that begins
+while the fabric is still handling the previous one. After each step the
+toggle rests for eight clk_rd cycles, longer than one HCLK period, so that the
+fabric sees every step, and a read reset seen in that time steps it when the
+rest ends.
+
+A read reset that begins while the fabric is in reset, up to the last clk_rd
+edge before the fabric leaves it (two HCLK edges after HRESETn rises), is
+dropped by the read domain and does not set RD_RESET. One that begins later
+sets it, once the fabric counts again (see `Events`_). A fabric reset clears
+STATUS anyway, so RD_RESET reads 0 after power-up.
+
+The read-reset flag, the event toggles and the snapshot bank behave as this
+page says in release 1.2. Releases 1.0 and 1.1 keep the earlier crossings, in
+which a read reset that begins while the previous one is still being handled
+does not set RD_RESET, a read reset across the end of a fabric reset can count
+a frame start and end that never happened, and a read reset that reaches the
+snapshot handshake's flip-flops at different edges can reload the bank while
+SNAP_VALID is 1.
+
 Where requests meet
 -------------------
 
@@ -284,7 +332,8 @@ RUN = 0 and RUN = 1 in one frame's tail      RUN = 1 is refused while ACTIVE is 
 RUN = 0 then 1 as a sync starts a frame     both accepted; the copy is dropped at the frame
                                             end and taken again before the next frame
 sync while the synchronized RUN is 0         ignored, SYNC_MISSED set
-ABORT during a frame                         the frame ends within about 72 clk_rd cycles
+ABORT during a frame                         ACTIVE falls at edge k+71 at the latest, k being
+                                             the cycle in which the read domain sees ABORT
 ABORT with RUN = 1                           refused with ERROR
 refused ROLEn write                          ERROR after one wait state, entry unchanged
 snapshot request while one is open           ERROR, the open request continues

@@ -126,10 +126,10 @@ configuration registers            fabric to read    copied by the read domain, 
 snapshot request                   fabric to read    toggle, synchronizer and edge detector
 snapshot acknowledge               read to fabric    toggle, synchronizer, two more HCLK stages
 snapshot bank                      read to fabric    held data, read only while SNAP_VALID is 1
-frame start and frame end          read to fabric    one toggle each, counted in EVENTS
+frame start, end and read reset    read to fabric    one toggle each, counted in EVENTS or setting RD_RESET
 read-reset flag                    read to fabric    flag held until the fabric's acknowledge returns
-fabric reset                       fabric to read    synchronized, so that the event toggles clear only
-                                                     while both domains are in reset
+fabric reset                       fabric to read    synchronized, clears the event toggles, and comes
+                                                     back before the fabric counts again
 ``rst_rd_n``, ``HRESETn``          into each domain  reset synchronizer
 ``HRESETn`` at the AHB-Lite slave  into fabric       read directly to force HREADYOUT high
 =================================  ================  =======================================================

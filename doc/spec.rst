@@ -368,16 +368,19 @@ FRAME_LEN. The set's complete flag is cleared when a capture into it starts.
 Frame end. A frame is active (``ACTIVE`` = 1) from the edge that accepts its
 sync. If its last group is in the input register in cycle k, ACTIVE falls at
 edge k+71 (64 cycles after that group is at ``smp_out``, so that its last
-error has adapted at ERR_LAG 24), or at the edge after the frame's last
-decision is taken, whichever is later. A disabled capture does not hold it.
-The role index steps to the next entry, modulo ROLE_LEN, at the same edge.
+error has adapted at ERR_LAG 24), or at edge d+3, d being the cycle in which
+its last decision group is at ``dec_in``, whichever is later. A disabled
+capture does not hold it. The role index steps to the next entry, modulo
+ROLE_LEN, at the same edge.
 Reads never reach a word past the last captured one. A frame whose decisions
 stop before FRAME_LEN groups have been taken stays active until it is aborted
 (ABORT in CTRL) or the read domain is reset. While the synchronized ABORT is 1
-no frame starts, and an active frame that is still taking groups takes none
-after that cycle k and falls at edge k+71 as if its last group were in the
-input register in cycle k. Its capture stops at the same edge, and its set
-stays incomplete. Groups outside a frame pass through with both estimates 0.
+no frame starts. If the read domain first sees ABORT in cycle k, an active
+frame that is still taking groups takes none after that cycle and falls at
+edge k+71 as if its last group were in the input register in cycle k. Its
+capture takes no decision group that is at ``dec_in`` in cycle k or later,
+and its set stays incomplete. A frame that only waits for its decisions ends
+at edge k+2. Groups outside a frame pass through with both estimates 0.
 
 Configuration copy. The read domain copies the configuration at the first edge
 at which the synchronized RUN is 1, no frame is active, no copy is held and
@@ -398,9 +401,10 @@ Clock gating
 which it is written), each side (open from one cycle before its frame starts
 until 64 cycles after its last group when enabled, closed for a disabled side)
 and the snapshot bank (open only in the cycle in which it loads). Gating never
-changes a result. The snapshot bank is the one exception to the reset rule:
-it has no reset and its gate does not open on reset, so a completed snapshot
-stays readable through a read-domain reset.
+changes a result. The snapshot bank is the one exception to the reset rule.
+It has no reset, and the read-domain reset holds its gate enable low, so the
+bank never loads during a read-domain reset and a completed snapshot stays
+readable through it.
 
 Test
 ----
@@ -419,9 +423,9 @@ c to c+n+1, stream inputs of those cycles are ignored, and every read-domain
 control register holds its reset value after edge c+n+2. Inputs of cycle c+n+2
 are the first to be taken. Data registers that only a valid qualifies (the
 configuration copy, L_cap, the data path, the SRAM address and write data) have
-no reset, the frame event and snapshot toggles are cleared only at power-up,
-when both domains are in reset, and ``smp_out_data`` keeps its last value
-while ``smp_out_valid`` is 0.
+no reset, the frame event toggles are cleared only by a fabric reset, and
+``smp_out_data`` keeps its last value while ``smp_out_valid`` is 0, except
+that the first clk_rd edge of a read-domain reset can load it once more.
 
 Power grid
 ----------

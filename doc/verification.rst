@@ -307,11 +307,56 @@ shorter than that for two words on both sides. The RTL gives 80 and 81
 cycles. With the window's prefetch flag stuck at 1, the side reads word 1 of
 the one-word set too, and both gaps are 81.
 
+Read-reset crossings
+--------------------
+
+Release 1.2 has its own crossing module (:doc:`integration`, Release 1.2),
+and two checks of it fail on the crossings of 1.0 and 1.1 and pass on it.
+
+The ``resetcross`` run drives the ports only and is played by the grade
+alone (``grade/design.json``). It makes these trials, and each must read the
+stated value:
+
+==========================  ====================================================  ===================
+trial                       stimulus                                              expected
+==========================  ====================================================  ===================
+second read reset           a long read reset, RD_RESET read as 1, cleared and    RD_RESET = 1 about
+                            read as 0 after release, then a second reset of 1     150 cycles later,
+                            or 2 cycles, 3 to 48 cycles after the first one's     and 0 after it is
+                            release (92 trials, across the flag's hold and drop)  cleared
+read reset after power-up   a read reset 3 to 42 cycles after ``rst_rd_n`` rises  RD_RESET = 1, and 0
+                            at power-up, with the fabric out of reset (80         with no second
+                            trials, and one without a second reset)               reset
+read reset across the end   one or three frames, then HRESETn low for 6 HCLK      EVENTS = 0 200
+of a fabric reset           cycles and a read reset of 2 to 5 cycles that         cycles later, then
+                            begins 0 to 8 ns after HRESETn rises (68 trials)      exactly one start
+                                                                                  and end for a new
+                                                                                  frame
+fabric reset inside a       as above, but ``HRESETn`` is low across one HCLK      as above
+read reset                  edge 2 to 11 cycles into a read reset that ends 10
+                            or 50 cycles after it (40 trials)
+frame right after a         RUN written as soon as ACTIVE reads 0 after a         EVENTS counts the
+fabric reset                fabric reset, and a frame pushed at once              frame's start and
+                                                                                  end
+==========================  ====================================================  ===================
+
+``make g1100-reset-skew`` builds the grade's RTL with
+``tb/itic_reset_skew.sv``, which forces flip-flops inside the design and so
+stays out of the sign-off testbench. After a completed snapshot it asserts
+``rst_rd_n`` 150 ps before a clk_rd edge and holds chosen flip-flops of the
+snapshot handshake (``req_sync``, ``ack_rd``, ``rd_flag``) at their pre-reset
+values until just before the next edge, as a buffered reset net that reaches
+them late would. All eight choices at four edges are tried at 1.0 and
+0.909 ns, and SNAP_VALID and all 38 snapshot words must be unchanged
+afterwards. On the crossings of 1.0 and 1.1 the run ``resetcross`` and this
+check fail (``runs/grade-2.rst``), which is why neither is played for those
+releases.
+
 Speed grade
 -----------
 
-Sign-off plays the testbench of release 1.1 on the 1,100 MHz grade (release
-1.2) with clk_rd at 0.909 ns. Before HCLK drifted, HCLK was exactly four read
+Sign-off plays the testbench of release 1.1, with the ``resetcross`` run
+added, on the 1,100 MHz grade (release 1.2) with clk_rd at 0.909 ns. Before HCLK drifted, HCLK was exactly four read
 cycles at 1.0 ns, so every crossing of the block had been exercised at one
 phase of the two clocks, and the grade's ratio of 4.4 was the first other
 phase. Two runs then failed on testbench races, which were mended by waiting
@@ -360,7 +405,9 @@ ci-base    synthesis and placement of 1.0, the layout and   4        225 s  251 
            SLVT checks, the placed-netlist proof, the
            early sign-off, ``make phase-runs``
 ci-grade   the same for the 1.2 grade, with ``make          4        236 s  262 s  1480 s  1440 s
-           eco-phase-runs``
+           eco-phase-runs`` in runs 1 to 4 and ``make
+           g1100-phase-runs`` since the grade has its own
+           crossing module
 ci-eco     lock, design and bench of release 1.1            2        542 s  630 s  1525 s  1523 s
 =========  ===============================================  =======  =====  =====  ======  ======
 

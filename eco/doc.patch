@@ -1,6 +1,6 @@
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -391,6 +391,55 @@
+@@ -394,6 +394,55 @@
  synchronizer has no reset, so after a read-domain reset with RUN still 1 the
  copy is taken in the first cycle out of reset.
  
@@ -56,7 +56,7 @@
  Clock gating
  ------------
  
-@@ -473,3 +522,49 @@
+@@ -477,3 +526,49 @@
  with the review findings H1 to H5 of the first two (:doc:`design_review`).
  Together they reduced the netlist from 45,828 to 45,466 cells, and the
  outline was kept.
@@ -108,7 +108,7 @@
 +===================  ========  ====================================================
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -73,6 +73,7 @@
+@@ -74,6 +74,7 @@
  0x1C0    LO_OFFSET     RO      as 0x140
  0x1C4    LO_FREQ       RO      as 0x144
  0x1C8    LO_STATE      RO      as 0x148 with [17] LO_STALE
@@ -116,9 +116,9 @@
  =======  ============  ======  ===========================================================
  
  Reset role table: ROLE0 = upper 2, lower 1, capture 0; ROLE1 = upper 0,
-@@ -192,6 +193,14 @@
- handling ends. A read reset that overlaps a fabric reset does not set
- RD_RESET, so RD_RESET reads 0 after power-up.
+@@ -204,6 +205,14 @@
+ written after a read reset has asserted and before RD_RESET is set also ends
+ with SNAP_INVALID.
  
 +SAT_COUNT counts the output samples of the current frame, or of the last one
 +between frames, whose rounded value was outside [-128, 127] and was replaced
@@ -131,7 +131,7 @@
  Events
  ------
  
-@@ -210,6 +219,8 @@
+@@ -277,6 +286,8 @@
  ===================================  =================================================================
  read-domain reset alone              The frame in progress ends: taps, loops, role index and complete
                                       flags clear, the configuration copy is dropped and ACTIVE falls.
@@ -140,7 +140,7 @@
                                       Stream inputs are ignored and smp_out_valid is 0 from the
                                       assertion until two clk_rd edges after release. The fabric sees
                                       RD_RESET = 1, ends an open snapshot request as invalid, and
-@@ -217,7 +228,8 @@
+@@ -284,7 +295,8 @@
                                       the configuration again once it is out of reset.
  fabric reset alone                   Registers return to their reset values and RUN is 0; the read
                                       domain ends its current frame on the copy it holds, then
@@ -150,7 +150,7 @@
                                       need ACTIVE = 0 are refused until the real value has crossed
                                       (about three HCLK cycles).
  AHB while HRESETn is low             HREADYOUT is 1 and no transfer is taken.
-@@ -245,6 +257,9 @@
+@@ -338,6 +350,9 @@
  refused ROLEn write                          ERROR after one wait state, entry unchanged
  snapshot request while one is open           ERROR, the open request continues
  read reset during a snapshot handshake       request ends with SNAP_INVALID
