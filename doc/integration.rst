@@ -942,8 +942,8 @@ Every port budget is unchanged in ns, so the read-domain budgets now leave
 the block 509 ps of the 909 ps period on the sample inputs (400 ps outside)
 and 409 ps on the error and decision inputs (500 ps outside). Give the block
 ``clk_rd`` at 909 ps with the uncertainty of 1.0 (30 ps setup, 8 ps hold).
-The layout is new, built from a synthesis of the release 1.1 sources at
-909 ps (``runs/grade-1.rst``), so nothing inside it is 1.1's. ``make
+The layout is new, built from a synthesis of the grade's sources at 909 ps
+(``runs/grade-2.rst``), so nothing inside it is 1.1's. ``make
 g1100-handoff`` writes its views into ``build/handoff-1100``, and ``make
 own-checks-1100`` checks them against the pins and the DEF of the grade and
 checks that the LEF equals the LEF of 1.0.
@@ -951,27 +951,29 @@ checks that the LEF equals the LEF of 1.0.
 =================  ==============================================================
 view               change from release 1.1
 =================  ==============================================================
-GDS                a new layout of 49,389 cells in the same outline, with the
+GDS                a new layout of 49,392 cells in the same outline, with the
                    SRAMs, pins and power grid where 1.0 has them
 LEF                none (``make views-1100-lef`` compares it with 1.0's)
 pin order          none (``pins/west.txt`` and ``pins/south.txt`` are checked)
-Liberty            clk_rd minimum period 896.5 ps at SS (983.5 in 1.1) and
-                   518.1 ps at FF; clk_rd setup and hold arcs move by up to
-                   55 ps at SS, its clock-to-output arcs grow by up to 126 ps
-                   at SS (``scan_out[1]``) and 64 ps at FF; the HCLK setup arcs
-                   of HADDR shrink by up to 446 ps at SS, and HREADYOUT's
-                   clock-to-output grows by 135 ps at SS; the clk_rd insertion
-                   falls from 305 to 286 ps at SS
-netlist            a new netlist with the same register names; the eight scan
-                   chains are stitched anew, seven of 1,580 or 1,581 flops on
-                   clk_rd and one of 202 on HCLK
+Liberty            clk_rd minimum period 896.0 ps at SS (983.5 in 1.1) and
+                   515.0 ps at FF (568.4); clk_rd setup and hold arcs move by
+                   up to 129 ps at SS (setup of ``smp_in_valid``), its
+                   clock-to-output arcs by up to 179 ps at SS and 64 ps at FF
+                   (``scan_out[6]`` and ``[0]``, both shorter); the HCLK setup
+                   arcs of HADDR shrink by up to 503 ps at SS, and the HCLK
+                   clock-to-output of ``scan_out[7]`` grows by 223 ps at SS;
+                   the clk_rd insertion falls from 305 to 297 ps at SS
+netlist            a new netlist with 1.1's register names but for the new
+                   flip-flops of the crossing module; the eight scan chains
+                   are stitched anew, seven of 1,582 or 1,583 flops on clk_rd
+                   and one of 210 on HCLK
 SPEF               new, for the new layout
 SDC                ``itic_func.sdc`` sets ``read_period`` to 909 ps once; the
                    bounds of one read period on ``rst_rd_n`` and on both
                    crossings follow it, the ``HRESETn`` bound stays 1,000 ps;
                    the clk_rd budgets count from
-                   ``u_up.u_history.g_entry[18].stored[74]$_DFF_P_/CLK`` and the
-                   clk_fab budgets from ``u_regs.rd_reset$_SDFFE_PP0P_/CLK``;
+                   ``u_up.u_fir.est[63]$_DFFE_PP_/CLK`` and the clk_fab
+                   budgets from ``u_ahb.HRDATA[26]$_DFF_P_/CLK``;
                    ``itic_shift.sdc`` is 1.1's but for those pins
 =================  ==============================================================
 
