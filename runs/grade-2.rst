@@ -102,3 +102,30 @@ accumulator loop     +19.2 ps     +27.1 ps
 
 The routed layout has 49,392 cells (RVT 34,043, LVT 11,165, SLVT 4,184), an
 SLVT share of 8.5 %, and the ``scan_en`` tree a worst slew of 110.3 ps.
+
+Sign-off figures
+----------------
+
+``signoff run signoff/itic_1100.toml --only
+size,placement,routing,power,slack,constrained,exceptions,goals,crossings,structure
+--record`` renewed the 13 figures of those checks in ``runs/signoff.csv``.
+Every check it ran passed, the crossings check with the new entries (9 of
+9), except goals, which needs the bench figures that only a whole run
+measures; the run therefore ended in SIGNOFF FAIL and judged nothing else.
+
+==============================  ============  ============
+figure                          grade-1       grade-2
+==============================  ============  ============
+setup slack, SS                 +21.8 ps      +18.4 ps
+hold slack, FF                  +9.1 ps       +7.4 ps
+power, workload (estimate)      64.58 mW      64.59 mW
+synthesized cells               45,057        45,040
+cell area                       8,599.5 um2   8,609.4 um2
+wire length                     372,612 um    368,553 um
+timed endpoints                 46,719        46,831
+excepted endpoints              4,432         4,518
+==============================  ============  ============
+
+The excepted endpoints rose by 1.9 %, just inside the record's 2 %, from the
+new synchronizers of the crossing module. The whole sign-off of the grade is
+run clean-7.
