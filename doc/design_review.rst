@@ -142,8 +142,10 @@ model-loop`` at NTAPS 14, which applies the bounds of the loop figures in
        read domain sees the fabric in reset, and the fabric counts again only
        after the end of its reset has crossed there and back, so no count is
        made and none after the reset end is lost (interface, Snapshot, Events
-       and Resets).
-     - rdreset (its sweep part and its case), fabreset (snapshot check)
+       and Resets). This is the crossing module of release 1.2; 1.0 and 1.1
+       keep the earlier one, with the faults that the README lists.
+     - rdreset (its sweep part and its case), fabreset (snapshot check),
+       resetcross (1.2)
    * - L4
      - During a read reset only history entry 0 is clocked. Entries 1 to 31
        keep their contents with the tag set, and errors that arrive after the
@@ -263,9 +265,9 @@ model-loop`` at NTAPS 14, which applies the bounds of the loop figures in
        read-reset toggle sets RD_RESET. The acknowledge is still cleared by
        the reset, and the fabric takes it two HCLK cycles behind its
        synchronizer, so the flag always arrives first (interface, Events and
-       Snapshot).
+       Snapshot). This holds for release 1.2, as in L3.
      - rdreset, whose sweep part moves read resets of 1 to 3 cycles across the
-       HCLK phase
+       HCLK phase; resetcross and ``make g1100-reset-skew`` (1.2)
    * - P5
      - HRESETn falls during the wait state of a write. Unless the reset also
        ends the transfer, it is still pending when HRESETn rises, and either

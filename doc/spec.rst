@@ -402,9 +402,9 @@ which it is written), each side (open from one cycle before its frame starts
 until 64 cycles after its last group when enabled, closed for a disabled side)
 and the snapshot bank (open only in the cycle in which it loads). Gating never
 changes a result. The snapshot bank is the one exception to the reset rule.
-It has no reset, and the read-domain reset holds its gate enable low, so the
-bank never loads during a read-domain reset and a completed snapshot stays
-readable through it.
+It has no reset, and in release 1.2 the read-domain reset holds its gate
+enable low, so the bank never loads during a read-domain reset and a
+completed snapshot stays readable through it.
 
 Test
 ----
@@ -423,7 +423,8 @@ c to c+n+1, stream inputs of those cycles are ignored, and every read-domain
 control register holds its reset value after edge c+n+2. Inputs of cycle c+n+2
 are the first to be taken. Data registers that only a valid qualifies (the
 configuration copy, L_cap, the data path, the SRAM address and write data) have
-no reset, the frame event toggles are cleared only by a fabric reset, and
+no reset, the frame event toggles are cleared only by a fabric reset (in
+release 1.2), and
 ``smp_out_data`` keeps its last value while ``smp_out_valid`` is 0, except
 that the first clk_rd edge of a read-domain reset can load it once more.
 

@@ -56,7 +56,7 @@
  Clock gating
  ------------
  
-@@ -477,3 +526,49 @@
+@@ -478,3 +527,49 @@
  with the review findings H1 to H5 of the first two (:doc:`design_review`).
  Together they reduced the netlist from 45,828 to 45,466 cells, and the
  outline was kept.
