@@ -62,12 +62,11 @@
       "+test=runcycle",
       "+test=roles",
       "+test=histmax",
-      "+test=rdreset",
+      "+test=rdreset +resetcross",
       "+test=reconfig",
       "+test=ahb",
       "+test=fabreset",
-      "+test=handshake",
-      "+test=resetcross"
+      "+test=handshake"
     ]
   },
   "spec": "build/eco/src/doc/spec.rst",
