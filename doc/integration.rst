@@ -303,8 +303,9 @@ the testbench runs named in the table.
        rests for eight ``clk_rd`` cycles, so each level lasts longer than one
        ``HCLK`` period and a reset in the rest waits for its end. It steps
        two ``clk_rd`` edges after the flag rises, so RD_RESET is never set
-       before the flag has crossed. A read reset does not touch the toggles. The resetcross run sweeps a second read reset across the
-       first one's flag.
+       before the flag has crossed. A read reset does not touch the toggles.
+       The resetcross trials of the grade's rdreset run sweep a second read
+       reset across the first one's flag.
    * - read-reset flag and its acknowledge (``u_cdc.rd_flag``,
        ``u_cdc.flag_ack``)
      - flag held 32 cycles after release and until the acknowledge returns,
@@ -372,7 +373,7 @@ the testbench runs named in the table.
        ``HCLK`` cycle later, and the edge detectors follow the toggles in
        every cycle, so the clear is never counted. Events made until the read
        domain sees the counting enable wait in pending bits, so none after
-       the reset end is lost. The resetcross run resets the read domain
+       the reset end is lost. The resetcross trials reset the read domain
        across the release of a fabric reset.
    * - ``HRESETn`` to ``HREADYOUT``
      - combinational, no flip-flop (no ``[[crossing]]`` entry, because no

@@ -313,9 +313,10 @@ Read-reset crossings
 Release 1.2 has its own crossing module (:doc:`integration`, Release 1.2),
 and two checks of it fail on the crossings of 1.0 and 1.1 and pass on it.
 
-The ``resetcross`` run drives the ports only and is played by the grade
-alone (``grade/design.json``). It makes these trials, and each must read the
-stated value:
+The ``resetcross`` trials drive the ports only. The grade's ``rdreset`` run
+plays them after its own trials, because ``grade/design.json`` gives it the
+plusarg ``+resetcross`` (sign-off allows twelve runs); ``+test=resetcross``
+plays them alone. Each trial must read the stated value:
 
 ==========================  ====================================================  ===================
 trial                       stimulus                                              expected
@@ -348,15 +349,15 @@ snapshot handshake (``req_sync``, ``ack_rd``, ``rd_flag``) at their pre-reset
 values until just before the next edge, as a buffered reset net that reaches
 them late would. All eight choices at four edges are tried at 1.0 and
 0.909 ns, and SNAP_VALID and all 38 snapshot words must be unchanged
-afterwards. On the crossings of 1.0 and 1.1 the run ``resetcross`` and this
-check fail (``runs/grade-2.rst``), which is why neither is played for those
+afterwards. On the crossings of 1.0 and 1.1 the ``resetcross`` trials and
+this check fail (``runs/grade-2.rst``), which is why neither is played for those
 releases.
 
 Speed grade
 -----------
 
-Sign-off plays the testbench of release 1.1, with the ``resetcross`` run
-added, on the 1,100 MHz grade (release 1.2) with clk_rd at 0.909 ns. Before HCLK drifted, HCLK was exactly four read
+Sign-off plays the testbench of release 1.1, with the ``resetcross`` trials
+added to ``rdreset``, on the 1,100 MHz grade (release 1.2) with clk_rd at 0.909 ns. Before HCLK drifted, HCLK was exactly four read
 cycles at 1.0 ns, so every crossing of the block had been exercised at one
 phase of the two clocks, and the grade's ratio of 4.4 was the first other
 phase. Two runs then failed on testbench races, which were mended by waiting

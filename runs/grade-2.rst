@@ -67,9 +67,14 @@ The skew check fails where ``rd_flag`` is late with ``req_sync`` or with
     MISMATCH at 51031.87 ns: trial 20 (late: req_sync rd_flag, edge +0): 31 snapshot
     words changed with SNAP_VALID 1 (UP_TAP0 00000000 was 00000003, ...)
 
-The columns of 1.2 are the grade's RTL; ``make g1100-phase-runs`` plays
-``resetcross`` with the other twelve runs at both periods and four start
-phases in the own checks.
+The columns of 1.2 are the grade's RTL. ``make g1100-phase-runs`` played
+``resetcross``, then a run of its own, with the other twelve runs at both
+periods and four start phases: 104 of 104 passed. Run clean-7 (a release
+build from a fresh clone of commit 879a63f) then failed sign-off's design
+check of the grade, which allows at most twelve runs (``fail bench/runs: 13
+runs (at most 12)``), and was stopped. The trials now follow the sweep of
+the grade's ``rdreset`` run, which ``grade/design.json`` gives the plusarg
+``+resetcross`` (commit 768a3e1).
 
 Layout
 ------
