@@ -43,8 +43,7 @@ g1100-reset-skew`` and each failing copy.
 Sign-off
 --------
 
-The three sign-off runs started at 01:47. By 04:20 every check that had
-ended had passed, and none had failed:
+The three sign-off runs started at 01:47. At 04:40 they stood as follows:
 
 =========================  ===================================================
 configuration              state
@@ -52,13 +51,26 @@ configuration              state
 ``signoff/itic.toml``      28 passed (among them bench, coverage, mutants,
                            gatesim, rtl, power, drc, lvs, goals); faults and
                            record running
-``itic_eco1.toml``         21 passed (frozen 7 of 7, coverage); bench,
-                           mutants, gatesim, rtl, faults and record running
-``itic_1100.toml``         21 passed (design 14 of 14, crossings 9 of 9,
-                           frozen 4 of 4, slack 42 of 42, power, coverage);
-                           bench, mutants, gatesim, rtl, faults and record
+``itic_eco1.toml``         28 passed (frozen 7 of 7, goals 8 of 8, bench,
+                           mutants, gatesim); rtl failed; faults and record
                            running
+``itic_1100.toml``         27 passed (design 14 of 14, crossings 9 of 9,
+                           frozen 4 of 4, slack 42 of 42, bench with the
+                           ``resetcross`` trials, gatesim, coverage, rtl, drc,
+                           lvs, ir); mutants, goals, faults and record running
 =========================  ===================================================
+
+The rtl check of itic_eco1 failed after 10,068 s as it did in the record
+runs of clean-6 under the same load::
+
+    FAIL  rtl          5 of 6 items passed, 10068 s
+            fail registers: 736 of 10065 registers' next states differ from the RTL ...
+            note: 1204 registers of the RTL have no partner: u_out.sum[70], ...
+
+The netlist is byte for byte eco1-1's, which passed this check in clean-3
+to clean-6, and ``make eco1-check``, the own proof of the routed ECO
+netlist against the patched RTL, passed in this run. The item is listed in
+``tb/pending`` as a 'tool:' row.
 
 Most of the remaining time went into the C++ builds of the gate-level
 simulations, each about 40 to 50 minutes of one core's time beside the
