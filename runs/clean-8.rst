@@ -7,8 +7,9 @@ SIGNOFF_THREADS=5`` was started at 01:37 from a fresh clone of commit
 else running on the machine but one build of the grade's testbench in
 another tree until 02:12. It built the layouts and hand-off views of the
 three releases, ran the three sign-off runs with the release bars side by
-side, five threads each, and the own checks of the three layouts. The sign-off runs had not ended
-when the session's time ran out; this record gives their state at the
+side, five threads each, and the own checks of the three layouts. The sign-off run of itic_1100 ended
+with SIGNOFF PASS at 04:53; those of itic and itic_eco1 had not ended when
+the session's time ran out, and this record gives their state at the
 commit.
 
 Run clean-7, the same command on commit 879a63f from 01:05, was stopped at
@@ -43,7 +44,7 @@ g1100-reset-skew`` and each failing copy.
 Sign-off
 --------
 
-The three sign-off runs started at 01:47. At 04:40 they stood as follows:
+The three sign-off runs started at 01:47. At 04:55 they stood as follows:
 
 =========================  ===================================================
 configuration              state
@@ -54,10 +55,11 @@ configuration              state
 ``itic_eco1.toml``         28 passed (frozen 7 of 7, goals 8 of 8, bench,
                            mutants, gatesim); rtl failed; faults and record
                            running
-``itic_1100.toml``         27 passed (design 14 of 14, crossings 9 of 9,
-                           frozen 4 of 4, slack 42 of 42, bench with the
-                           ``resetcross`` trials, gatesim, coverage, rtl, drc,
-                           lvs, ir); mutants, goals, faults and record running
+``itic_1100.toml``         SIGNOFF PASS, 31 passed (design 14 of 14,
+                           crossings 9 of 9, frozen 4 of 4, slack 42 of 42,
+                           bench with the ``resetcross`` trials, gatesim, rtl,
+                           mutants, faults 1 of 1, record 19 of 19); ended
+                           04:53
 =========================  ===================================================
 
 The rtl check of itic_eco1 failed after 10,068 s as it did in the record
@@ -76,5 +78,8 @@ Most of the remaining time went into the C++ builds of the gate-level
 simulations, each about 40 to 50 minutes of one core's time beside the
 others.
 
-No report.json had been written. The verdict lines so far are in
-``runs/signoff-clean-8.txt``.
+The report.json of itic_1100 says ``"release": true`` and version 1.6d,
+with setup +18.4 ps at SS, hold +7.4 ps at FF, port skew 6.7 ps, drop
+1.20 %, power 64.59 mW (estimate), 49,392 placed cells, coverage 99.06 %
+of lines and 98.39 % of branches, and all mutants caught (30 and 20). The
+verdict lines so far are in ``runs/signoff-clean-8.txt``.
