@@ -1,5 +1,5 @@
 Clean release build with the repaired crossings of 1.2 (run clean-8)
-===================================================================
+====================================================================
 
 One ``make signoff SIGNOFF_FLAGS=--release PNR_THREADS=8 SYNTH_THREADS=8
 SIGNOFF_THREADS=5`` was started at 01:37 from a fresh clone of commit

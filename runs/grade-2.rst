@@ -1,5 +1,5 @@
 Speed grade 1,100 MHz with repaired read-reset crossings (run grade-2)
-=====================================================================
+======================================================================
 
 Grade-2 is the layout of release 1.2 after the repair of its read-reset
 crossings: the sources of 1.1 with ``grade/rtl/itic_cdc.sv`` in place of
