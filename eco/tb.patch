@@ -515,7 +515,7 @@
    // run recopy: the copy taken again at a frame end waits for the prefetch
  
    localparam int SHORT_SET_LEN = 16;
-@@ -2947,7 +3337,7 @@
+@@ -3052,7 +3442,7 @@
      test = name;
      verbose = $test$plusargs("verbose");
      if (!$value$plusargs("cases=%s", case_dir))
@@ -524,7 +524,7 @@
      #0.01;
      $display("itic_tb: run %s, clk_rd %0.3f ns, HCLK %0.4f ns from %0.3f ns", test, period_ns, hclk_ns, hclk_phase_ns);
      check_phase_sweep();
-@@ -2967,6 +3357,7 @@
+@@ -3072,6 +3462,7 @@
          play_case("rdreset");
          case_mode = 1'b0;
          run_rdreset_sweep();
@@ -532,7 +532,7 @@
          // The crossings of 1.0 and 1.1 fail these trials, so only the grade
          // asks for them.
          if ($test$plusargs("resetcross"))
-@@ -2977,6 +3368,13 @@
+@@ -3082,6 +3473,13 @@
          play_case("edges");
          bring_up(1'b1);
          play_case("clip");

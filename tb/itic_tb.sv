@@ -2814,6 +2814,98 @@ module itic_tb;
     expect_events(1, 1, {what, ", EVENTS"});
   endtask
 
+  // A completed snapshot of adapted taps, a fabric reset, a SNAP whose
+  // address phase is in the first HCLK cycle after HRESETn rises, and a read
+  // reset of 1 to 4 cycles that begins at an offset from the fall of the
+  // fabric's synchronized reset, two HCLK edges after the edge that releases
+  // HRESETn. The request must end with SNAP_INVALID, or with SNAP_VALID and
+  // the state after the read reset, every upper tap 0.
+  int snap_invalid_count = 0;
+  int snap_cleared_count = 0;
+
+  task automatic snap_across_resets_trial(input real offset_ns, input int cycles);
+    logic [31:0] status;
+    logic [31:0] taps [16];
+    real         fall_ns;
+    bit          taps_set;
+    bit          cleared;
+    string       what;
+
+    what = $sformatf("SNAP at once after a fabric reset, read reset of %0d cycle(s) %0.2f ns from the fabric's release",
+                     cycles, offset_ns);
+    bring_up(1'b1);
+    start_directed();
+    expect_write(A_FRAME_LEN, 32'd8, {what, ", FRAME_LEN"});
+    expect_write(A_GAINS, 32'h0F0F_0F00, {what, ", GAINS"});
+    expect_write(A_CTRL, 32'h1, {what, ", RUN 1"});
+    rd_wait(32);
+    run_frame(8, 1'b1, 1'b0, {what, ", capture frame"});
+    run_frame(8, 1'b0, 1'b1, {what, ", adapting frame"});
+
+    // a completed snapshot whose taps are not all 0
+    expect_write(A_SNAP, 32'h1, {what, ", first SNAP"});
+    poll_status(ST_SNAP_BUSY, 1'b0, 64, {what, ", first snapshot"}, status);
+    if (status[ST_SNAP_VALID] !== 1'b1)
+      mismatch($sformatf("%s: first snapshot ended with STATUS %08h, expected SNAP_VALID", what, status));
+    taps_set = 1'b0;
+    for (int j = 0; j < 16; j++) begin
+      ahb_read(A_UP_TAP0 + 12'(4 * j), taps[j]);
+      if (taps[j] != 0)
+        taps_set = 1'b1;
+    end
+    if (!taps_set)
+      problem($sformatf("%s: every upper tap is 0 after adaptation, so cleared data cannot be told apart", what));
+    rd_wait(16);
+    driver_reset = 1'b0;
+
+    // fabric reset of three HCLK cycles; the next rising edge after the last
+    // falling one releases HRESETn, and the synchronizer two edges later
+    @(negedge HCLK);
+    #(hclk_ns * 0.15);
+    HRESETn = 1'b0;
+    HSEL = 1'b0;
+    HTRANS = 2'b00;
+    repeat (3) @(negedge HCLK);
+    fall_ns = $realtime + hclk_ns / 2.0 + 2.0 * hclk_ns + offset_ns;
+    fork
+      begin
+        #(fall_ns - $realtime);
+        rst_rd_n = 1'b0;
+        #(period_ns * cycles);
+        rst_rd_n = 1'b1;
+      end
+    join_none
+    @(posedge HCLK);
+    #0.1;
+    HRESETn = 1'b1;
+    write_after_release(A_SNAP, 32'h1, {what, ", SNAP"}, 2);
+
+    // judge the end of the request
+    poll_status(ST_SNAP_BUSY, 1'b0, 64, {what, ", snapshot"}, status);
+    if (status[ST_SNAP_INVALID] === 1'b1 && status[ST_SNAP_VALID] === 1'b0) begin
+      snap_invalid_count++;
+      compares++;
+    end else if (status[ST_SNAP_VALID] === 1'b1 && status[ST_SNAP_INVALID] === 1'b0) begin
+      cleared = 1'b1;
+      for (int j = 0; j < 16; j++) begin
+        ahb_read(A_UP_TAP0 + 12'(4 * j), taps[j]);
+        if (taps[j] !== 32'h0)
+          cleared = 1'b0;
+      end
+      if (cleared) begin
+        snap_cleared_count++;
+        compares++;
+      end else
+        mismatch($sformatf("%s: SNAP_VALID with UP_TAP0 %08h, UP_TAP1 %08h, not the cleared taps after the read reset",
+                           what, taps[0], taps[1]));
+    end else
+      mismatch($sformatf("%s: snapshot ended with STATUS %08h, expected SNAP_INVALID or SNAP_VALID alone",
+                         what, status));
+    @(posedge clk_rd);
+    #(period_ns * 0.25);
+    driver_reset = 1'b1;
+  endtask
+
   // report how many trials of a group found a mismatch
   int group_trials = 0;
   int group_failed = 0;
@@ -2897,6 +2989,19 @@ module itic_tb;
     run_after_fabric_reset();
     mark_trial();
     end_group();
+
+    // SNAP at once after a fabric reset, read reset across the fabric's release
+    start_group("SNAP at once after a fabric reset, read reset 10 ns before to 4 ns after the fabric's release");
+    watchdog_ns = $realtime + 1000000.0;
+    trial = 0;
+    for (int step = -40; step <= 16; step++) begin
+      snap_across_resets_trial(0.25 * step, 1 + trial % 4);
+      mark_trial();
+      trial++;
+    end
+    end_group();
+    $display("itic_tb: resetcross %0d requests ended SNAP_INVALID, %0d SNAP_VALID with the cleared taps",
+             snap_invalid_count, snap_cleared_count);
   endtask
 
   // ------------------------------------------------------------------

@@ -242,7 +242,17 @@ module itic_cdc (
     flag_ack <= flag_sync;
   end
 
-  assign rd_reset_busy = flag_sync || flag_ack;
+  // Hold snapshot requests while the fabric handles a read reset, and after
+  // a fabric reset until it counts events again
+  // The read domain answers a request without loading the bank while its
+  // flag is up, and it drops the report of a read reset that it sees while
+  // it still sees the fabric in reset. The flag of such a reset rises at
+  // least two clk_rd edges before the end of the fabric reset reaches the
+  // read domain, and the fabric counts again only two HCLK edges after that
+  // end has come back, so by then the flag is seen here and the request
+  // waits for its handling to end. The flag of every later read reset comes
+  // with its report, which ends the request as invalid.
+  assign rd_reset_busy = flag_sync || flag_ack || !count_en;
 
   // Delay the snapshot acknowledge two cycles beyond the flag
   // A read reset clears the acknowledge and raises the flag at one clk_rd
