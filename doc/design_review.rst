@@ -137,7 +137,11 @@ model-loop`` at NTAPS 14, which applies the bounds of the loop figures in
        reported as RD_RESET, and an open request then ends with
        SNAP_INVALID = 1. It also raises a flag in reset and holds it for 32
        ``clk_rd`` cycles after release and until the fabric acknowledges it,
-       and no request is sent or completed while the flag is up. The event
+       and the fabric sends and completes no request while it sees the flag.
+       After a fabric reset it sends none until it counts events again, by
+       when the flag of a read reset whose report the read domain dropped
+       across the end of the fabric reset has reached it, so no request is
+       answered without a load unless its read reset is reported. The event
        toggles are not cleared by a read reset. They are cleared while the
        read domain sees the fabric in reset, and the fabric counts again only
        after the end of its reset has crossed there and back, so no count is
@@ -145,7 +149,8 @@ model-loop`` at NTAPS 14, which applies the bounds of the loop figures in
        and Resets). This is the crossing module of release 1.2; 1.0 and 1.1
        keep the earlier one, with the faults that the README lists.
      - rdreset (its sweep part and its case), fabreset (snapshot check),
-       resetcross (1.2)
+       resetcross (1.2, among its trials a SNAP at once after a fabric reset
+       with a read reset across the fabric's release)
    * - L4
      - During a read reset only history entry 0 is clocked. Entries 1 to 31
        keep their contents with the tag set, and errors that arrive after the

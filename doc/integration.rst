@@ -279,7 +279,9 @@ the testbench runs named in the table.
      - accept
      - A SNAP write is refused while SNAP_BUSY is 1, so the toggle changes
        once per handshake. A request left over from before a read reset is
-       absorbed unanswered.
+       absorbed unanswered. After a fabric reset the request is sent only
+       once the fabric counts events again, at the eighth ``HCLK`` edge
+       after the edge that releases ``HRESETn`` or later.
    * - snapshot acknowledge, read to fabric (``u_cdc.ack_rd``), with the
        read-reset flag
      - toggle in ``clk_rd``, ``itic_sync`` without reset and two more
@@ -316,7 +318,16 @@ the testbench runs named in the table.
        fabric), during which a new snapshot request waits and none
        completes. A read reset shorter than one ``HCLK`` period is still
        seen. The flag's synchronizer has no reset, so the handling of a read
-       reset that overlaps a fabric reset still ends.
+       reset that overlaps a fabric reset still ends. ``rd_reset_busy`` is
+       also high after a fabric reset until the fabric counts events again
+       (``u_cdc.count_en``). The read domain drops the report of a read
+       reset that it sees while it still sees the fabric in reset; that
+       reset's flag rises before the end of the fabric reset reaches the read
+       domain, and the count starts only after that end has come back, so
+       the fabric sees the flag first and never sends a request into it. The
+       flag of every later read reset comes with its report, which ends the
+       request with SNAP_INVALID. The resetcross trials of the grade's
+       rdreset run sweep such a read reset across the fabric's release.
    * - configuration copy, fabric to read (``u_regs.frame_len``,
        ``err_lag``, ``dec_lag``, ``gains``, ``role_len``, ``roles``,
        ``lock_thr``, ``role_restart``, ``tap_clear`` to ``u_cdc.copy_*``)
@@ -345,7 +356,11 @@ the testbench runs named in the table.
      - The gate enable (``u_cdc.snap_load``) is held low by the read reset
        itself and by the flag after it, so the bank loads only when the read
        domain answers a request, also when the reset net reaches the request
-       synchronizer, the acknowledge and the flag at different edges.
+       synchronizer, the acknowledge and the flag at different edges. A
+       request that the read domain answers without a load, while its flag
+       is up, ends with SNAP_INVALID, because the fabric sends no request
+       into the flag of a read reset that is not reported (see the row of
+       the read-reset flag).
        SNAP_VALID is set only from the synchronized acknowledge, after the
        load, and the next request first sets SNAP_BUSY, which makes the
        words read 0. The bank holds still whenever it can be read, as the

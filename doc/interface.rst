@@ -198,11 +198,22 @@ a completed snapshot stays readable, unchanged, through any read reset.
 A read reset raises a flag in the read domain, which holds it until 32 clk_rd
 cycles after release and until the fabric acknowledges it. While the flag is
 up, the fabric is handling the read reset, and a SNAP written then waits and
-is sent when that handling ends. When it is sent is free, and it then
-completes as any request does. An open or waiting request ends with
+is sent when that handling ends. A request that reaches the read domain while
+the flag is up is answered there without a load, and the fabric never
+completes such an answer as valid. An open or waiting request ends with
 SNAP_INVALID = 1 and SNAP_VALID = 0 when a read reset sets RD_RESET. A request
-written after a read reset has asserted and before RD_RESET is set also ends
-with SNAP_INVALID.
+written after a read reset has asserted and before RD_RESET is set, which the
+fabric may send before it has seen the flag, also ends with SNAP_INVALID.
+
+After a fabric reset the fabric sends no request until it counts events again
+(see `Events`_), at the eighth HCLK edge after the edge that releases HRESETn,
+or one edge later in silicon. A SNAP accepted before then waits with
+SNAP_BUSY = 1 and is sent at that edge. A read reset that the read domain
+drops across the end of the fabric reset (see `Resets`_) has raised its flag
+before then, so the request waits until the handling of that reset ends, or
+is sent after it, and completes with SNAP_VALID = 1 and the state after the
+read reset (taps 0), while RD_RESET stays 0. Apart from these waits, when a
+request is sent is free, and it then completes as any request does.
 
 Events
 ------
@@ -319,7 +330,9 @@ which a read reset that begins while the previous one is still being handled
 does not set RD_RESET, a read reset across the end of a fabric reset can count
 a frame start and end that never happened, and a read reset that reaches the
 snapshot handshake's flip-flops at different edges can reload the bank while
-SNAP_VALID is 1.
+SNAP_VALID is 1. Their fabric sends a request as soon as it is out of reset,
+and a request that meets a read reset across the end of a fabric reset ends,
+as in 1.2, with SNAP_INVALID or with the state after the read reset.
 
 Where requests meet
 -------------------
@@ -338,6 +351,8 @@ ABORT with RUN = 1                           refused with ERROR
 refused ROLEn write                          ERROR after one wait state, entry unchanged
 snapshot request while one is open           ERROR, the open request continues
 read reset during a snapshot handshake       request ends with SNAP_INVALID
+SNAP at once after a fabric reset, read      request waits, then SNAP_VALID with the state
+reset dropped across the fabric's release    after the read reset (see Snapshot)
 sector sync during a frame's tail            ignored, SYNC_MISSED set
 set read right after its capture             allowed: the next frame starts only after the
                                              capture completed

@@ -339,6 +339,13 @@ read reset                  edge 2 to 11 cycles into a read reset that ends 10
 frame right after a         RUN written as soon as ACTIVE reads 0 after a         EVENTS counts the
 fabric reset                fabric reset, and a frame pushed at once              frame's start and
                                                                                   end
+SNAP at once after a        a snapshot of adapted taps (not all 0), then          SNAP_INVALID, or
+fabric reset, read reset    HRESETn low for 3 HCLK cycles, a SNAP whose address   SNAP_VALID with
+across the fabric's         phase is in the first HCLK cycle after HRESETn        all 16 upper taps
+release                     rises, and a read reset of 1 to 4 cycles that         0
+                            begins 10 ns before to 4 ns after the fabric's
+                            synchronized reset falls, in steps of 0.25 ns (57
+                            trials)
 ==========================  ====================================================  ===================
 
 ``make g1100-reset-skew`` builds the grade's RTL with
@@ -351,7 +358,8 @@ them late would. All eight choices at four edges are tried at 1.0 and
 0.909 ns, and SNAP_VALID and all 38 snapshot words must be unchanged
 afterwards. On the crossings of 1.0 and 1.1 the ``resetcross`` trials and
 this check fail (``runs/grade-2.rst``), which is why neither is played for those
-releases.
+releases. The last group of trials alone passes on the crossings of 1.1 too
+(``runs/grade-3.rst``).
 
 Speed grade
 -----------
