@@ -280,8 +280,8 @@ the testbench runs named in the table.
      - A SNAP write is refused while SNAP_BUSY is 1, so the toggle changes
        once per handshake. A request left over from before a read reset is
        absorbed unanswered. After a fabric reset the request is sent only
-       once the fabric counts events again, at the eighth ``HCLK`` edge
-       after the edge that releases ``HRESETn`` or later.
+       once the fabric counts events again, by the RTL at the eighth
+       ``HCLK`` edge after the edge that releases ``HRESETn`` or later.
    * - snapshot acknowledge, read to fabric (``u_cdc.ack_rd``), with the
        read-reset flag
      - toggle in ``clk_rd``, ``itic_sync`` without reset and two more

@@ -206,14 +206,15 @@ written after a read reset has asserted and before RD_RESET is set, which the
 fabric may send before it has seen the flag, also ends with SNAP_INVALID.
 
 After a fabric reset the fabric sends no request until it counts events again
-(see `Events`_), at the eighth HCLK edge after the edge that releases HRESETn,
-or one edge later in silicon. A SNAP accepted before then waits with
-SNAP_BUSY = 1 and is sent at that edge. A read reset that the read domain
-drops across the end of the fabric reset (see `Resets`_) has raised its flag
-before then, so the request waits until the handling of that reset ends, or
-is sent after it, and completes with SNAP_VALID = 1 and the state after the
-read reset (taps 0), while RD_RESET stays 0. Apart from these waits, when a
-request is sent is free, and it then completes as any request does.
+(see `Events`_). By the RTL a SNAP accepted before then waits with
+SNAP_BUSY = 1 and is sent at the eighth HCLK edge after the edge that
+releases HRESETn; the fabric's own reset ends two edges after that edge. A
+read reset that the read domain drops across the end of the fabric reset
+(see `Resets`_) has raised its flag before then, so the request waits until
+the handling of that reset ends, or is sent after it, and completes with
+SNAP_VALID = 1 and the state after the read reset (taps 0), while RD_RESET
+stays 0. Apart from these waits, when a request is sent is free, and it then
+completes as any request does.
 
 Events
 ------

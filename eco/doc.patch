@@ -116,9 +116,9 @@
  =======  ============  ======  ===========================================================
  
  Reset role table: ROLE0 = upper 2, lower 1, capture 0; ROLE1 = upper 0,
-@@ -215,6 +216,14 @@
- read reset (taps 0), while RD_RESET stays 0. Apart from these waits, when a
- request is sent is free, and it then completes as any request does.
+@@ -216,6 +217,14 @@
+ stays 0. Apart from these waits, when a request is sent is free, and it then
+ completes as any request does.
  
 +SAT_COUNT counts the output samples of the current frame, or of the last one
 +between frames, whose rounded value was outside [-128, 127] and was replaced
@@ -131,7 +131,7 @@
  Events
  ------
  
-@@ -288,6 +297,8 @@
+@@ -289,6 +298,8 @@
  ===================================  =================================================================
  read-domain reset alone              The frame in progress ends: taps, loops, role index and complete
                                       flags clear, the configuration copy is dropped and ACTIVE falls.
@@ -140,7 +140,7 @@
                                       Stream inputs are ignored and smp_out_valid is 0 from the
                                       assertion until two clk_rd edges after release. The fabric sees
                                       RD_RESET = 1, ends an open snapshot request as invalid, and
-@@ -295,7 +306,8 @@
+@@ -296,7 +307,8 @@
                                       the configuration again once it is out of reset.
  fabric reset alone                   Registers return to their reset values and RUN is 0; the read
                                       domain ends its current frame on the copy it holds, then
@@ -150,7 +150,7 @@
                                       need ACTIVE = 0 are refused until the real value has crossed
                                       (about three HCLK cycles).
  AHB while HRESETn is low             HREADYOUT is 1 and no transfer is taken.
-@@ -353,6 +365,9 @@
+@@ -354,6 +366,9 @@
  read reset during a snapshot handshake       request ends with SNAP_INVALID
  SNAP at once after a fabric reset, read      request waits, then SNAP_VALID with the state
  reset dropped across the fabric's release    after the read reset (see Snapshot)
