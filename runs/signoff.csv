@@ -18,20 +18,20 @@ itic,wire_length_um,370802
 itic_1100,bench_err_latency_cycles,5
 itic_1100,bench_latency_cycles,7
 itic_1100,bench_samples_per_cycle,4
-itic_1100,cell_area_um2,8609.39
+itic_1100,cell_area_um2,8705.43
 itic_1100,core_area_um2,26832.6
 itic_1100,die_area_um2,27589
-itic_1100,excepted_endpoints,4518
+itic_1100,excepted_endpoints,4478
 itic_1100,exceptions,26
-itic_1100,hold_slack_ns,0.007381
+itic_1100,hold_slack_ns,0.008691
 itic_1100,max_delays_ns,15.909
 itic_1100,period_ns,0.909
-itic_1100,power_mw,64.5861
+itic_1100,power_mw,64.9062
 itic_1100,samples_per_ns,4.40044
-itic_1100,setup_slack_ns,0.018437
-itic_1100,synth_cells,45040
-itic_1100,timed_endpoints,46831
-itic_1100,wire_length_um,368553
+itic_1100,setup_slack_ns,0.023367
+itic_1100,synth_cells,46314
+itic_1100,timed_endpoints,46811
+itic_1100,wire_length_um,381526
 itic_eco1,bench_err_latency_cycles,5
 itic_eco1,bench_latency_cycles,7
 itic_eco1,bench_samples_per_cycle,4
