@@ -62,6 +62,15 @@ SNAP_VALID with the cleared taps. With grade-3's module, ``scripts/phase_runs.py
 played the grade's twelve runs at 1.0 and 0.909 ns from four HCLK start
 phases: 96 of 96 passed.
 
+A probe outside the project, a small top that drives only the ports of the
+grade's RTL (a fabric reset of three HCLK cycles, released 0.1 ns after an
+HCLK edge h0, and a SNAP whose address phase ends at h1) and prints the HCLK
+edge at which ``u_regs.snap_req`` toggles, saw the toggle at h8 (32.0 ns
+after h0) with grade-3's module and at h3 (12.0 ns) with grade-2's, at
+1.0 and 0.909 ns. This matches the count from the RTL given in the
+interface notes (Snapshot); the probe is not committed and no check of the
+project depends on it.
+
 Layout
 ------
 
