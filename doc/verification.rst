@@ -361,6 +361,41 @@ this check fail (``runs/grade-2.rst``), which is why neither is played for those
 releases. The last group of trials alone passes on the crossings of 1.1 too
 (``runs/grade-3.rst``).
 
+Sign-off's mutants check of 1.2 in run clean-9 caught 29 of its 30 drawn
+mutants (control 20 of 20). The survivor holds ``u_regs.snap_apart`` at 1,
+so that a request completes at the first match of acknowledge and request
+after it is sent. ``snap_apart`` guards against the acknowledge of a request
+that a fabric reset cleared, still on its way when the next request is sent.
+On 1.1's crossings the fabreset run catches this mutant: in its trial
+'snapshot in the first transfer after a short reset' STATUS showed
+SNAP_VALID two transfers after the SNAP (2 mismatches at 1.0 ns, in a
+testbench built once with the mutant, which no make rule keeps). On 1.2's
+crossings a request is sent only when ``rd_reset_busy`` is 0, so that:
+
+* after a fabric reset, the fabric sends no request until it counts events
+  again, six HCLK edges or more after its reset ends. The read domain
+  answers the cleared request within three clk_rd edges of the reset's
+  first HCLK edge, and the answer reaches ``snap_ack`` four HCLK edges
+  later, so it is there before the first send;
+* after a read reset, which clears the acknowledge, the acknowledge follows
+  the request again three clk_rd edges after release and reaches the fabric
+  four HCLK edges later, while the flag holds ``rd_reset_busy`` at 1 for 32
+  clk_rd cycles after release and three HCLK edges more;
+* a SNAP while one is open is refused, and an open request ends otherwise
+  only at a read reset or a fabric reset, the two cases above, so no request
+  is sent before the last one's acknowledge has come back.
+
+So the acknowledge equals the request before every send, differs from it at
+the next edge, and ``snap_apart`` is 1 whenever the other terms of
+``snap_done`` hold. By this reasoning the mutant changes nothing at the
+ports at the block's clock ratios, and no run can catch it; it rests on
+clk_rd ticking during each fabric reset, so it is not a proof for clocks of
+any ratio, and no formal proof was run. A testbench of the grade built
+once with the mutant passed all 96 phase runs (12 runs at 1.0 and
+0.909 ns from four HCLK start phases, the ``resetcross`` trials among them).
+The design keeps
+``snap_apart``, which 1.0 and 1.1 need.
+
 Speed grade
 -----------
 
@@ -434,3 +469,10 @@ neither the phase runs nor the larger testbench, whose build takes about 7
 minutes at four jobs on an idle machine and 15 to 25 minutes beside
 sign-off runs. The serial CI of release 1.1 took 56 minutes. The bench part
 sets the time, and most of it is the mutants.
+
+Since the grade part builds and plays the grade's own testbench, CI takes
+longer: ``.ci/run`` passed on commit 4eb388a in 3,690 s and on commit
+0f49760 in 3,863 s (about 64 minutes), each run by the landing check after
+the stop of the session, which ends every run of the session; what else ran
+on the machine then is not on record. Both are above the aim of 20 minutes,
+and their part times were not kept.
