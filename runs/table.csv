@@ -35,3 +35,4 @@ grade-2,45040,final,49392,13.0,0.0,9.7,0,0,8609.4,56.1,8.5,"timing closed at 909
 clean-8,45466 / 46927 / 45040,final,49799 / 50044 / 49392,16.5 / 16.5 / 13.0,0.0,9.4 / 9.4 / 9.7,0,0,8583.4 / 8616.7 / 8609.4,56.0 / 56.1 / 56.1,7.5 / 7.5 / 8.5,"make signoff --release from a fresh clone of 768a3e1: SIGNOFF PASS for itic_1100 (31 passed, record 19 of 19); itic and itic_eco1 not ended at the commit, itic_eco1 rtl failed under load (tool: row); 1.0 and 1.1 netlists and DEFs equal to route-12 and eco1-1, 1.2 to grade-2; own checks of all three passed (phase runs 96 of 96 three times, reset-skew of 1.2); every sign-off check that had ended passed (28, 21 and 21)"
 grade-3,46314,final,50898,17.2,0.0,9.2,0,0,8705.4,56,9.7,"timing closed at 909 ps with snapshot requests held after a fabric reset: synthesis at high effort, placed -50.2 ps (gate -30 ps), tree +15.2 ps, global route +13.7 ps, route clean; sign-off setup +23.4 ps SS, hold +8.7 ps FF, power 64.91 mW (record run, --only); 96 of 96 phase runs of the grade's testbench"
 clean-9,45466 / 46927 / 46314,final,49799 / 50044 / 50898,16.5 / 16.5 / 17.2,0.0,9.4 / 9.4 / 9.2,0,0,8583.4 / 8616.7 / 8705.4,56.0 / 56.1 / 56.4,7.5 / 7.5 / 9.7,"make signoff --release from a fresh clone of 945fa1c: SIGNOFF PASS for itic_1100 (31 passed, faults 1 of 1, record 19 of 19, mutants 29 of 30 with u_regs.snap_apart stuck at 1 surviving); itic (28 passed) and itic_eco1 (29 passed, rtl 7 of 7) ended by the session end in their planted faults; 1.0 and 1.1 netlists and DEFs equal to route-12 and eco1-1, 1.2 to grade-3; own checks of all three passed (phase runs 96 of 96 three times, reset-skew of 1.2)"
+signoff-10,45466 / 46927,final,49799 / 50044,16.5 / 16.5,0.0,9.4 / 9.4,0,0,8583.4 / 8616.7,56.0 / 56.1,7.5 / 7.5,"signoff run --release of itic and itic_eco1 on clean-9's build from e68786b (tool: row of itic_eco1 rtl removed): itic SIGNOFF PASS (30 passed, faults 12 of 12, record 18 of 18); itic_eco1 SIGNOFF PASS (31 passed, rtl 7 of 7 in 7,720 s, faults 3 of 3, record 18 of 18)"
